@@ -1,0 +1,1104 @@
+// Allium-RXD top-level testbench
+
+`timescale 1ns / 1ps
+
+module allium_rxd_tb;
+  import rxd_ref_pkg::*;
+  import rxd_tb_pkg::*;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         tmr_clk;
+  logic         tmr_rst_n;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+  logic [255:0] lane_data [4];
+  logic         lane_valid [4];
+  logic         lane_marker [4];
+  wire          seg_valid [2];
+  logic         seg_ready [2];
+  wire  [511:0] seg_data [2];
+  wire  [22:0]  seg_tag [2];
+  wire          sb_ack_valid;
+  wire  [8:0]   sb_ack_seq;
+  wire          sb_peer_ack_valid;
+  wire  [8:0]   sb_peer_ack_seq;
+  wire          sb_replay_valid;
+  wire  [8:0]   sb_replay_seq;
+  wire  [1:0]   sb_credit_req;
+  wire  [1:0]   sb_credit_rsp;
+  wire  [1:0]   sb_credit_wdata;
+  wire          sb_credit_cfg;
+  wire          sb_cfg_valid;
+  wire          sb_cfg_write;
+  wire  [7:0]   sb_cfg_addr;
+  wire  [31:0]  sb_cfg_data;
+  wire          sb_cfg_error;
+
+  allium_rxd dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .tmr_clk           (tmr_clk),
+    .tmr_rst_n         (tmr_rst_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .lane0_data        (lane_data[0]),
+    .lane0_valid       (lane_valid[0]),
+    .lane0_marker      (lane_marker[0]),
+    .lane1_data        (lane_data[1]),
+    .lane1_valid       (lane_valid[1]),
+    .lane1_marker      (lane_marker[1]),
+    .lane2_data        (lane_data[2]),
+    .lane2_valid       (lane_valid[2]),
+    .lane2_marker      (lane_marker[2]),
+    .lane3_data        (lane_data[3]),
+    .lane3_valid       (lane_valid[3]),
+    .lane3_marker      (lane_marker[3]),
+    .seg0_valid        (seg_valid[0]),
+    .seg0_ready        (seg_ready[0]),
+    .seg0_data         (seg_data[0]),
+    .seg0_tag          (seg_tag[0]),
+    .seg1_valid        (seg_valid[1]),
+    .seg1_ready        (seg_ready[1]),
+    .seg1_data         (seg_data[1]),
+    .seg1_tag          (seg_tag[1]),
+    .sb_ack_valid      (sb_ack_valid),
+    .sb_ack_seq        (sb_ack_seq),
+    .sb_peer_ack_valid (sb_peer_ack_valid),
+    .sb_peer_ack_seq   (sb_peer_ack_seq),
+    .sb_replay_valid   (sb_replay_valid),
+    .sb_replay_seq     (sb_replay_seq),
+    .sb_credit_req     (sb_credit_req),
+    .sb_credit_rsp     (sb_credit_rsp),
+    .sb_credit_wdata   (sb_credit_wdata),
+    .sb_credit_cfg     (sb_credit_cfg),
+    .sb_cfg_valid      (sb_cfg_valid),
+    .sb_cfg_write      (sb_cfg_write),
+    .sb_cfg_addr       (sb_cfg_addr),
+    .sb_cfg_data       (sb_cfg_data),
+    .sb_cfg_error      (sb_cfg_error)
+  );
+
+  // run state
+  string          test_name;
+  int             seed;
+  real            period_ns;
+  int             cycle;
+  int             cycle_limit;
+  int             bench_errors;
+  bit             recording;
+  bit             stopped;
+  rxd_reference   refmodel;
+  rxd_partner     partner;
+  rxd_switch_core core;
+
+  // resets and lane faults requested by the runs
+  int             core_reset_left;
+  int             tmr_reset_left;
+  int             reset_release;
+  int             garbage_from;
+  int             garbage_until;
+  int             garbage_marker_cycle;
+  rxd_flit        access_flit;
+  bit             access_pending;
+
+  // measurements
+  bit             counting;
+  int             window_segments;
+  int             progress_every;
+  event           cycle_done;
+
+  // Clocks
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    tmr_clk = 1'b0;
+    #0.3;
+    forever #3.2 tmr_clk = ~tmr_clk;
+  end
+
+  initial cycle = -1;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Timer reset, driven from the timer clock
+  always @(negedge tmr_clk) begin
+    if (tmr_reset_left > 0) begin
+      tmr_rst_n <= 1'b0;
+      tmr_reset_left <= tmr_reset_left - 1;
+    end else begin
+      tmr_rst_n <= 1'b1;
+    end
+  end
+
+  function void bench_error(string text);
+    bench_errors++;
+    $display("BENCH ERROR %s cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  // One cycle: sample the outputs, answer ready, drive the lanes, feed the model
+  always @(negedge clk) begin
+    if (!stopped && cycle >= 0) engine();
+    ->cycle_done;
+  end
+
+  task automatic engine();
+    port_record_t   r;
+    logic [1:0]     ready;
+    logic [1:0]     valid;
+    logic [1:0][22:0] tags;
+    logic [1:0]     moved;
+    lane_word_t [3:0] pins;
+
+    // outputs of this cycle
+    r = '0;
+    valid = {seg_valid[1], seg_valid[0]};
+    tags = {seg_tag[1], seg_tag[0]};
+    r.seg_valid = valid;
+    r.seg_data = {seg_data[1], seg_data[0]};
+    r.seg_tag = tags;
+    r.ack_valid = sb_ack_valid;
+    r.ack_seq = sb_ack_seq;
+    r.peer_valid = sb_peer_ack_valid;
+    r.peer_seq = sb_peer_ack_seq;
+    r.replay_valid = sb_replay_valid;
+    r.replay_seq = sb_replay_seq;
+    r.credit_req = sb_credit_req;
+    r.credit_rsp = sb_credit_rsp;
+    r.credit_wdata = sb_credit_wdata;
+    r.credit_cfg = sb_credit_cfg;
+    r.cfg_valid = sb_cfg_valid;
+    r.cfg_write = sb_cfg_write;
+    r.cfg_addr = sb_cfg_addr;
+    r.cfg_data = sb_cfg_data;
+    r.cfg_error = sb_cfg_error;
+
+    // core reset pin for this cycle
+    if (core_reset_left > 0) begin
+      if (rst_n) begin
+        partner.link_reset(cycle);
+        core.reset();
+      end
+      rst_n = 1'b0;
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        reset_release = cycle + 1;
+
+        // an access in the first cycle after the reset ends, after a marker word that must be ignored
+        if (access_pending) begin
+          partner.directed.push_back(access_flit);
+          partner.next_allowed = reset_release + RESET_END_DELAY;
+          partner.rate_acc = partner.rate_den;
+          garbage_marker_cycle = reset_release + RESET_END_DELAY - 1;
+          access_pending = 0;
+        end
+      end
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    // switch core
+    ready = core.ready(valid, tags);
+    if (cycle >= garbage_from && cycle < garbage_until) ready = 2'($urandom);
+    seg_ready[0] = ready[0];
+    seg_ready[1] = ready[1];
+    moved = valid & ready;
+    core.transferred(moved, tags);
+    if (counting) window_segments += int'(moved[0]) + int'(moved[1]);
+
+    // partner sees the sideband and drives the lanes
+    if (rst_n && cycle >= reset_release + RESET_END_DELAY) begin
+      partner.observe(cycle, sb_ack_valid, sb_ack_seq, sb_replay_valid, sb_replay_seq, sb_credit_req, sb_credit_rsp,
+                      sb_credit_wdata, sb_credit_cfg);
+    end
+    partner.enabled = rst_n && cycle >= reset_release + RESET_END_DELAY;
+    partner.drive(cycle, pins);
+    if ((cycle >= garbage_from && cycle < garbage_until) || garbage_marker_cycle == cycle) begin
+      for (int l = 0; l < 4; l++) begin
+        pins[l].valid = garbage_marker_cycle == cycle ? 1'b1 : 1'($urandom);
+        pins[l].marker = garbage_marker_cycle == cycle ? 1'b1 : 1'($urandom);
+        pins[l].data = {8{$urandom}};
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      lane_valid[l] = pins[l].valid;
+      lane_marker[l] = pins[l].marker;
+      lane_data[l] = pins[l].data;
+    end
+
+    // model
+    r.rst_n = rst_n;
+    r.tmr_rst_n = tmr_rst_n;
+    r.lane = pins;
+    r.ready = ready;
+    if (recording) refmodel.record(cycle, r);
+
+    // progress and watchdog
+    if (progress_every > 0 && cycle % progress_every == 0 && cycle > 0) begin
+      $display("cycle %0d: %0d flits accepted, %0d rejected, %0d segments delivered, %0d mismatches", cycle,
+               refmodel.accepted_flits, refmodel.rejected_flits, refmodel.delivered_total, refmodel.errors);
+    end
+    if (cycle >= cycle_limit) begin
+      bench_error($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      report();
+    end
+    if (refmodel.errors >= refmodel.max_errors) begin
+      bench_error("too many mismatches");
+      report();
+    end
+  endtask
+
+  // Run helpers
+  task automatic wait_cycles(int n);
+    repeat (n) @(cycle_done);
+  endtask
+
+  // rst_n low from the next cycle on, with random lanes and ready until the reset ends
+  task automatic core_reset(int length);
+    core_reset_left = length;
+    garbage_from = cycle + 2;
+    garbage_until = cycle + 1 + length + RESET_END_DELAY;
+    while (core_reset_left > 0) @(cycle_done);
+    $display("cycle %0d: core reset of %0d cycles released", cycle, length);
+  endtask
+
+  task automatic timer_reset(int length);
+    tmr_reset_left = length;
+    @(posedge tmr_clk);
+    while (tmr_reset_left > 0) @(posedge tmr_clk);
+    $display("cycle %0d: timer reset of %0d timer cycles released", cycle, length);
+  endtask
+
+  // wait until the partner has sent everything and the model has seen every segment leave
+  task automatic wait_drained(int limit);
+    int start;
+    start = cycle;
+    while (!(partner.idle() && partner.all_acked() && refmodel.pending_segments() == 0 &&
+             refmodel.config_queue.size() == 0 && refmodel.processed >= cycle - rxd_reference::LAG - 1)) begin
+      @(cycle_done);
+      if (cycle - start > limit) begin
+        bench_error($sformatf("not drained after %0d cycles: partner idle %0d, acked %0d of %0d, %0d segments and %0d replies pending",
+                              limit, partner.idle(), partner.acked, partner.next_seq, refmodel.pending_segments(),
+                              refmodel.config_queue.size()));
+        return;
+      end
+    end
+    wait_cycles(rxd_reference::LAG + 4);
+  endtask
+
+  task automatic wait_partner_idle(int limit);
+    int start;
+    start = cycle;
+    while (!partner.idle()) begin
+      @(cycle_done);
+      if (cycle - start > limit) begin
+        bench_error("partner did not finish sending");
+        return;
+      end
+    end
+  endtask
+
+  function rxd_flit flit_of(string classes);
+    rxd_flit f;
+    f = new();
+    f.set_classes(classes);
+    return f;
+  endfunction
+
+  task automatic send(string classes);
+    partner.directed.push_back(flit_of(classes));
+  endtask
+
+  // one class digit per segment, segment 0 first, F for an invalid segment
+  function string classes_of_code(logic [39:0] code);
+    string text;
+    text = "";
+    for (int s = 0; s < 10; s++) begin
+      case (code[4*(9-s) +: 4])
+        4'h0: text = {text, "R"};
+        4'h1: text = {text, "S"};
+        4'h2: text = {text, "W"};
+        4'h3: text = {text, "C"};
+        default: text = {text, "-"};
+      endcase
+    end
+    return text;
+  endfunction
+
+  task automatic send_case_file(string path);
+    logic [39:0] codes [64];
+    for (int i = 0; i < 64; i++) codes[i] = '1;
+    $readmemh(path, codes);
+    if (codes[0] === '1 || ^codes[0] === 1'bx) begin
+      bench_error($sformatf("case file %s missing or empty", path));
+      return;
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (codes[i] !== '1) send(classes_of_code(codes[i]));
+    end
+  endtask
+
+  // configuration accesses, four to a flit
+  task automatic send_config(int count, bit write [], int address [], logic [31:0] data []);
+    int i;
+    i = 0;
+    while (i < count) begin
+      rxd_flit f;
+      f = flit_of("RSWRSWRSWR");
+      for (int s = 0; s < 4 && i < count; s++) begin
+        f.set_config(2 * s + 1, write[i], 8'(address[i]), data[i]);
+        i++;
+      end
+      partner.directed.push_back(f);
+    end
+  endtask
+
+  task automatic write_register(int address, logic [31:0] value);
+    bit w [] = '{1};
+    int a [] = '{0};
+    logic [31:0] d [] = '{0};
+    a[0] = address;
+    d[0] = value;
+    send_config(1, w, a, d);
+  endtask
+
+  // read every status register and counter through configuration segments
+  task automatic read_counters();
+    bit w [];
+    int a [];
+    logic [31:0] d [];
+    w = new[10];
+    a = new[10];
+    d = new[10];
+    for (int i = 0; i < 10; i++) begin
+      w[i] = 0;
+      a[i] = REG_STATUS + i;
+      d[i] = 0;
+    end
+    send_config(10, w, a, d);
+  endtask
+
+  task automatic wait_reset_done();
+    while (cycle < reset_release + RESET_END_DELAY || core_reset_left > 0) @(cycle_done);
+  endtask
+
+  // End of a run: drain, final checks, verdict
+  task automatic finish_run();
+    partner.auto_flits = 0;
+    core.hold[0] = 0;
+    core.hold[1] = 0;
+    core.bubble_percent = 0;
+    wait_drained(20000);
+    read_counters();
+    wait_drained(2000);
+    stopped = 1;
+    refmodel.flush_all();
+    refmodel.final_checks(cycle);
+    if (partner.obey_credits) begin
+      for (int c = 0; c < 4; c++) begin
+        if (partner.credits[c] != CREDITS[c]) begin
+          bench_error($sformatf("class %0d credits do not balance: %0d held after the drain, %0d expected (%0d spent, %0d returned)",
+                                c, partner.credits[c], CREDITS[c], partner.credits_spent[c], partner.credits_back[c]));
+        end
+      end
+    end
+    report();
+  endtask
+
+  function string revision_name();
+    if (REVISION_B) return "B";
+    return "base";
+  endfunction
+
+  function void report();
+    $display("run %s: %0d flits accepted, %0d rejected, %0d segments delivered, %0d replay requests (%0d repeated), %0d outcomes read off the ports",
+             test_name, refmodel.accepted_flits, refmodel.rejected_flits, refmodel.delivered_total, refmodel.requests_seen,
+             refmodel.retries_seen, refmodel.maybe_resolved);
+    $display("run %s: partner sent %0d flits (%0d new, %0d resent), saw %0d requests, rewound %0d times", test_name,
+             partner.flits_sent, partner.new_flits, partner.resent_flits, partner.requests_seen, partner.rewinds);
+    $display("run %s: model counters ACCEPTED %0d CRC %0d HEADER %0d SEQUENCE %0d OVERFLOWS %0d ALIGNMENT %0d FRAMING %0d REPLAY %0d DUPLICATES %0d",
+             test_name, refmodel.total[REG_ACCEPTED], refmodel.total[REG_CRC_ERRORS], refmodel.total[REG_HEADER_ERRORS],
+             refmodel.total[REG_SEQUENCE_ERRORS], refmodel.total[REG_OVERFLOWS], refmodel.total[REG_ALIGNMENT_LOSSES],
+             refmodel.total[REG_FRAMING_ERRORS], refmodel.total[REG_REPLAY_REQUESTS], refmodel.total[REG_DUPLICATES]);
+    if (refmodel.credit_mismatches > 0) $display("run %s: %0d cycles with credit mismatches", test_name, refmodel.credit_mismatches);
+    if (refmodel.errors > 0 || refmodel.credit_mismatches > 0 || bench_errors > 0) begin
+      $display("BENCH FAIL %s: %0d mismatches, %0d cycles with credit mismatches, %0d bench errors", test_name, refmodel.errors,
+               refmodel.credit_mismatches, bench_errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // Runs
+  task automatic run_workload();
+    int window;
+    int figure;
+    partner.rate_num = 25;
+    partner.rate_den = 32;
+    partner.auto_kind = KIND_LINE;
+    partner.auto_flits = 1000000;
+    wait_reset_done();
+    wait_cycles(640);
+    window = 12800;
+    $display("cycle %0d: workload window of %0d cycles starts", cycle, window);
+    window_segments = 0;
+    counting = 1;
+    wait_cycles(window);
+    counting = 0;
+    figure = window_segments * 1000 / window;
+    $display("cycle %0d: %0d segments in the window", cycle, window_segments);
+    $display("FIGURE segments_per_kcycle %0d", figure);
+    if (figure < 1560) bench_error($sformatf("segments_per_kcycle %0d below 1560", figure));
+  endtask
+
+  task automatic run_latency();
+    string isolated [16] = '{"RRRSSSWWW-", "RRRSSSWWW-", "WWWWWWWWWW", "RRRRRRRRRR", "SSSSSSSSSS", "RRRRRRSSSS",
+                             "SSWWWWWWWS", "RSWRSWRSWR", "RRRSSSWWWC", "R-S-W-R-S-", "-W-W-W-W-W", "RRRRRWWWWW",
+                             "CRRRRRSSSS", "WRWRWRWRWR", "RRRSSSWWW-", "SSSWWWRRRW"};
+    partner.gap = 40;
+    wait_reset_done();
+    foreach (isolated[i]) begin
+      send(isolated[i]);
+      wait_partner_idle(200);
+      wait_cycles(40);
+    end
+
+    // back-to-back pairs
+    for (int i = 0; i < 8; i++) begin
+      partner.gap = 0;
+      case (i)
+        0: begin send("RRRSSSWWW-"); send("RRRSSSWWW-"); end
+        1: begin send("WWWWWWWWWW"); send("WWWWWWWWWW"); end
+        2: begin send("RRRRRRSSSS"); send("SSWWWWWWWS"); end
+        3: begin send("RSWRSWRSWR"); send("WRSWRSWRSW"); end
+        4: begin send("RRRRRRRRRR"); send("SSSSSSSSSS"); end
+        5: begin send("SSSWWWRRR-"); send("WWWRRRSSS-"); end
+        6: begin send("RRRSSSWWWC"); send("CWWWRRRSSS"); end
+        default: begin send("RRRRRRRRRR"); send("RRRRRRRRRR"); end
+      endcase
+      wait_partner_idle(200);
+      partner.gap = 40;
+      wait_cycles(40);
+    end
+    wait_drained(2000);
+    $display("FIGURE ack_latency_cycles %0d", refmodel.ack_latency_max);
+    $display("FIGURE segment_latency_cycles %0d", refmodel.segment_latency_max);
+    $display("largest segment latency: %s", refmodel.segment_latency_where);
+    if (refmodel.ack_latency_max > ACK_LATENCY_LIMIT) bench_error($sformatf("ack latency %0d above %0d", refmodel.ack_latency_max, ACK_LATENCY_LIMIT));
+    if (refmodel.segment_latency_max > SEGMENT_LATENCY_LIMIT) begin
+      bench_error($sformatf("segment latency %0d above %0d", refmodel.segment_latency_max, SEGMENT_LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic run_back_to_back();
+    rxd_flit f;
+    partner.min_interval = 5;
+    partner.round_trip = 15;
+    wait_reset_done();
+
+    // allocation case from reset
+    $display("cycle %0d: allocation case from reset", cycle);
+    send_case_file("tests/cases/r4_allocation.mem");
+    wait_drained(1000);
+
+    // flits every five cycles with rejections between accepts
+    $display("cycle %0d: flits every five cycles with rejections", cycle);
+    partner.auto_kind = KIND_LINE;
+    for (int round = 0; round < 12; round++) begin
+      partner.auto_flits = 12;
+      partner.plan_error(ERROR_NONE, 0);
+      partner.plan_error(round % 3 == 0 ? ERROR_HEADER : ERROR_CRC, 0);
+      wait_partner_idle(2000);
+    end
+    wait_drained(2000);
+
+    // a rejected flit followed back to back by its good copy: the restart write meets the rejected flit's reads
+    $display("cycle %0d: rejected flits followed by good copies", cycle);
+    for (int round = 0; round < 10; round++) begin
+      f = flit_of(round % 2 ? "WWWWWWWWWW" : "RSWRSWRSWR");
+      f.seq = partner.next_seq & 511;
+      partner.inject_flit(f.copy(), ERROR_CRC, 0);
+      partner.directed.push_back(f);
+      partner.auto_flits = 6;
+      wait_partner_idle(2000);
+    end
+    partner.auto_flits = 40;
+    wait_partner_idle(2000);
+  endtask
+
+  task automatic run_replay();
+    partner.rate_num = 25;
+    partner.rate_den = 32;
+    partner.round_trip = 20;
+    partner.auto_kind = KIND_LINE;
+    wait_reset_done();
+
+    // corrupted flits against a partner that rewinds, three flits round trip
+    $display("cycle %0d: corrupted flits with a rewinding partner", cycle);
+    for (int i = 0; i < 10; i++) begin
+      partner.auto_flits = 8;
+      for (int k = 0; k < $urandom_range(5, 0); k++) partner.plan_error(ERROR_NONE, 0);
+      partner.plan_error(i % 4 == 3 ? ERROR_HEADER : ERROR_CRC, 0);
+      if (i % 3 == 1) begin
+        partner.plan_error(ERROR_CRC, 0);
+      end
+      wait_partner_idle(3000);
+    end
+    wait_drained(3000);
+
+    // a partner that acts on an old request after the accept
+    $display("cycle %0d: old request acted on after the accept", cycle);
+    for (int i = 0; i < 3; i++) begin
+      partner.stale_delay = 40;
+      partner.auto_flits = 10;
+      partner.plan_error(ERROR_NONE, 0);
+      partner.plan_error(ERROR_CRC, 0);
+      wait_partner_idle(3000);
+      wait_drained(3000);
+    end
+
+    // a lost request: the retry repeats it after N+1 tick edges
+    $display("cycle %0d: lost requests and retries, REPLAY_RETRY 0", cycle);
+    write_register(REG_CONTROL, 0);
+    wait_drained(1000);
+    for (int i = 0; i < 2; i++) begin
+      partner.ignore_requests = 1;
+      partner.auto_flits = 6;
+      partner.plan_error(ERROR_NONE, 0);
+      partner.plan_error(ERROR_CRC, 0);
+      wait_partner_idle(4000);
+      wait_drained(4000);
+    end
+    partner.ignore_requests = 2;
+    partner.auto_flits = 4;
+    partner.plan_error(ERROR_CRC, 0);
+    wait_partner_idle(6000);
+    wait_drained(6000);
+  endtask
+
+  task automatic run_sequence();
+    rxd_flit f;
+    int base;
+    partner.rate_num = 1;
+    partner.rate_den = 1;
+    partner.min_interval = 5;
+    partner.round_trip = 20;
+    partner.auto_kind = KIND_MIXED;
+    wait_reset_done();
+
+    // out-of-order flits, no episode open and retry_count saturated from reset
+    $display("cycle %0d: out-of-order flits", cycle);
+    partner.auto_flits = 6;
+    wait_drained(2000);
+    for (int i = 0; i < 3; i++) begin
+      f = flit_of("RSWRSWRSWR");
+      f.seq = (partner.next_seq + 2 + i) & 511;
+      partner.inject_flit(f, ERROR_NONE, 0);
+      partner.auto_flits = 5;
+      wait_drained(3000);
+    end
+
+    // duplicates of accepted flits, with good and bad CRC
+    $display("cycle %0d: duplicates", cycle);
+    for (int i = 0; i < 6; i++) begin
+      base = partner.next_seq;
+      f = partner.history[base - 1 - (i * 3) % (base - 3)].copy();
+      partner.inject_flit(f, i % 2 ? ERROR_CRC : ERROR_NONE, 0);
+      f = partner.history[base - 3].copy();
+      partner.inject_flit(f, ERROR_NONE, 0);
+      partner.auto_flits = 4;
+      wait_drained(3000);
+    end
+
+    // holdoff: sequence errors right after a request send none
+    $display("cycle %0d: holdoff after a request", cycle);
+    for (int i = 0; i < 3; i++) begin
+      partner.stale_delay = 30;
+      partner.auto_flits = 8;
+      partner.plan_error(ERROR_NONE, 0);
+      partner.plan_error(ERROR_CRC, 0);
+      wait_partner_idle(3000);
+      wait_drained(3000);
+    end
+
+    // many duplicates: the revision B counter saturates at 255
+    $display("cycle %0d: 270 duplicates", cycle);
+    base = partner.next_seq < 60 ? partner.next_seq : 60;
+    for (int i = 0; i < 270; i++) begin
+      f = partner.history[partner.next_seq - 1 - (i % base)].copy();
+      partner.inject_flit(f, ERROR_NONE, 0);
+    end
+    wait_partner_idle(3000);
+    partner.auto_flits = 4;
+    wait_drained(3000);
+
+    // a sequence error long after the last request sends one
+    $display("cycle %0d: holdoff expiry with REPLAY_RETRY 0", cycle);
+    write_register(REG_CONTROL, 0);
+    wait_drained(1000);
+    wait_cycles(2200);
+    f = flit_of("RSWRSWRSWR");
+    f.seq = (partner.next_seq + 3) & 511;
+    partner.inject_flit(f, ERROR_NONE, 0);
+    partner.auto_flits = 5;
+    wait_drained(3000);
+  endtask
+
+  task automatic run_alignment();
+    int skews [8][4] = '{'{0, 0, 0, 0}, '{1, 0, 0, 0}, '{0, 2, 0, 0}, '{0, 0, 1, 2}, '{2, 1, 0, 0}, '{0, 0, 0, 2},
+                         '{2, 2, 1, 0}, '{1, 2, 0, 1}};
+    partner.rate_num = 25;
+    partner.rate_den = 32;
+    partner.round_trip = 20;
+    partner.auto_kind = KIND_MIXED;
+    wait_reset_done();
+
+    // lane skew within the deskew depth
+    for (int k = 0; k < 8; k++) begin
+      wait_drained(3000);
+      partner.skew = skews[k];
+      $display("cycle %0d: lane skew %0d %0d %0d %0d", cycle, skews[k][0], skews[k][1], skews[k][2], skews[k][3]);
+      partner.auto_flits = 10;
+      wait_partner_idle(3000);
+    end
+
+    // alignment losses and framing errors inside flits
+    for (int k = 0; k < 15; k++) begin
+      wait_drained(6000);
+      partner.skew = skews[k % 8];
+      partner.gap = 2;
+      partner.auto_flits = 6;
+      for (int i = 0; i < 2; i++) partner.plan_error(ERROR_NONE, 0);
+      case (k % 5)
+        0: begin
+          $display("cycle %0d: marker on one lane inside a flit", cycle);
+          partner.plan_error(ERROR_MARKER_LANE, 2);
+        end
+        1: begin
+          $display("cycle %0d: marker inside a flit", cycle);
+          partner.plan_error(ERROR_TRUNCATE, 1 + k % 4);
+        end
+        2: begin
+          $display("cycle %0d: lane stall past the deskew depth", cycle);
+          partner.rate_num = 1;
+          partner.rate_den = 1;
+          partner.plan_error(ERROR_STALL, DESKEW_DEPTH + 1);
+        end
+        3: begin
+          $display("cycle %0d: flit without markers", cycle);
+          partner.plan_error(ERROR_NO_MARKER, 0);
+        end
+        default: begin
+          $display("cycle %0d: lane skew past the deskew depth while hunting", cycle);
+          partner.plan_error(ERROR_MARKER_LANE, 1);
+          partner.auto_flits = 3;
+          wait_partner_idle(3000);
+          partner.skew[k % 4] = DESKEW_DEPTH + 1;
+          partner.auto_flits = 2;
+          wait_partner_idle(3000);
+          wait_cycles(20);
+          partner.skew = '{0, 0, 0, 0};
+          partner.auto_flits = 4;
+        end
+      endcase
+      wait_partner_idle(3000);
+      partner.gap = 0;
+      partner.rate_num = 25;
+      partner.rate_den = 32;
+      wait_drained(6000);
+      read_counters();
+    end
+    wait_drained(3000);
+    partner.skew = '{0, 0, 0, 0};
+  endtask
+
+  task automatic run_ports();
+    partner.rate_num = 25;
+    partner.rate_den = 32;
+    partner.auto_kind = KIND_LINE;
+    wait_reset_done();
+
+    // one-cycle bubbles on both ports
+    $display("cycle %0d: ready bubbles on both ports", cycle);
+    core.mode = rxd_switch_core::MODE_BUBBLES;
+    core.bubble_percent = 15;
+    partner.auto_flits = 150;
+    wait_partner_idle(4000);
+
+    // long holds on each port in turn
+    for (int p = 0; p < 2; p++) begin
+      $display("cycle %0d: port %0d held not ready", cycle, p);
+      core.bubble_percent = 0;
+      core.hold[p] = 1;
+      partner.auto_flits = 60;
+      wait_cycles(600);
+      core.hold[p] = 0;
+      wait_partner_idle(4000);
+    end
+
+    // both ports held until the credits run out
+    $display("cycle %0d: both ports held", cycle);
+    core.hold[0] = 1;
+    core.hold[1] = 1;
+    partner.auto_flits = 80;
+    wait_cycles(700);
+    core.hold[0] = 0;
+    core.hold[1] = 0;
+    wait_partner_idle(4000);
+
+    // a flit of one queue with stalls
+    core.bubble_percent = 30;
+    send("WWWWWWWWWW");
+    send("RRRRRRRRRR");
+    wait_drained(3000);
+  endtask
+
+  task automatic run_merge();
+    partner.rate_num = 25;
+    partner.rate_den = 32;
+    partner.auto_kind = KIND_LINE;
+    core.mode = rxd_switch_core::MODE_MERGE;
+    core.bubble_percent = 10;
+    wait_reset_done();
+    partner.auto_flits = 350;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(300);
+      core.hold[i % 2] = 1;
+      wait_cycles(80);
+      core.hold[i % 2] = 0;
+    end
+    wait_partner_idle(6000);
+  endtask
+
+  task automatic run_overflow();
+    rxd_flit f;
+    wait_reset_done();
+
+    // rows of six at full credit use, nothing read
+    $display("cycle %0d: rows of six at full credit use with both ports held", cycle);
+    core.hold[0] = 1;
+    core.hold[1] = 1;
+    send_case_file("tests/cases/rows_of_six.mem");
+    wait_partner_idle(3000);
+    wait_cycles(60);
+    if (partner.credits[CLASS_REQUEST] != 0) bench_error($sformatf("%0d request credits left", partner.credits[CLASS_REQUEST]));
+
+    // a corrupted flit of random classes on the full buffer
+    $display("cycle %0d: corrupted flits of random classes", cycle);
+    for (int i = 0; i < 4; i++) begin
+      f = flit_of("RRRRRRRRRR");
+      f.seq = partner.next_seq & 511;
+      partner.inject_flit(f, ERROR_CLASSES, 0);
+      wait_partner_idle(500);
+      wait_cycles(40);
+    end
+    core.hold[0] = 0;
+    core.hold[1] = 0;
+    wait_drained(3000);
+
+    // an accepted flit with four configuration segments and its copy back to back
+    $display("cycle %0d: configuration flit and its copy back to back", cycle);
+    partner.min_interval = 5;
+    partner.rate_num = 1;
+    partner.rate_den = 1;
+    for (int i = 0; i < 3; i++) begin
+      f = flit_of("RCSCWCRC--");
+      f.set_config(1, 0, REG_ID, 0);
+      f.set_config(3, 1, REG_SCRATCH, $urandom);
+      f.set_config(5, 0, REG_SCRATCH, 0);
+      f.set_config(7, 0, REG_ACCEPTED, 0);
+      partner.directed.push_back(f);
+      wait_partner_idle(500);
+      f = partner.history[partner.next_seq - 1].copy();
+      partner.inject_flit(f, ERROR_NONE, 0);
+      f = partner.history[partner.next_seq - 1].copy();
+      partner.inject_flit(f, ERROR_CRC, 0);
+      wait_drained(2000);
+    end
+
+    // queue overflow against a partner that ignores its credits
+    $display("cycle %0d: queue overflow with credits ignored", cycle);
+    partner.obey_credits = 0;
+    partner.ack_timeout = 150;
+    partner.auto_kind = KIND_REQUEST;
+    partner.rate_num = 25;
+    partner.rate_den = 32;
+    core.hold[0] = 1;
+    core.hold[1] = 1;
+    partner.auto_flits = 20;
+    wait_cycles(500);
+    core.hold[0] = 0;
+    core.hold[1] = 0;
+    wait_drained(5000);
+    partner.ack_timeout = 0;
+    partner.obey_credits = 1;
+  endtask
+
+  task automatic run_registers();
+    bit w [];
+    int a [];
+    logic [31:0] d [];
+    rxd_flit f;
+    partner.round_trip = 20;
+    partner.gap = 20;
+    wait_reset_done();
+
+    // every mapped and some unmapped addresses, reads and writes
+    $display("cycle %0d: register reads and writes", cycle);
+    w = '{0, 0, 0, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 0, 1, 0, 1, 0, 1, 0, 1};
+    a = '{REG_ID, REG_CONTROL, REG_SCRATCH, REG_STATUS, REG_CONTROL, REG_CONTROL, REG_SCRATCH, REG_SCRATCH, REG_SCRATCH,
+          REG_SCRATCH, REG_ID, REG_ID, REG_STATUS, REG_DUPLICATES, REG_DUPLICATES, 8'h0D, 8'h10, 8'h7F, 8'h80, 8'hFF,
+          8'hFF, REG_CONTROL, REG_CONTROL, REG_ACCEPTED};
+    d = '{0, 0, 0, 0, 32'h12345678, 0, 32'hFFFFFFFF, 0, 32'h0, 0, 32'h1, 0, 32'h7FF, 32'h5, 0, 0, 0, 32'h1, 0, 32'hA5A5A5A5,
+          0, 32'h3, 0, 0};
+    send_config(w.size(), w, a, d);
+    wait_drained(2000);
+
+    // make every counter count, then read, clear and read again
+    $display("cycle %0d: errors of every kind", cycle);
+    partner.plan_error(ERROR_CRC, 0);
+    partner.auto_flits = 4;
+    wait_drained(2000);
+    partner.plan_error(ERROR_HEADER, 0);
+    partner.auto_flits = 4;
+    wait_drained(2000);
+    f = flit_of("RSWRSWRSWR");
+    f.seq = (partner.next_seq + 5) & 511;
+    partner.inject_flit(f, ERROR_NONE, 0);
+    partner.auto_flits = 4;
+    wait_drained(2000);
+    partner.plan_error(ERROR_MARKER_LANE, 3);
+    partner.auto_flits = 4;
+    wait_drained(2000);
+    partner.plan_error(ERROR_TRUNCATE, 2);
+    partner.auto_flits = 4;
+    wait_drained(2000);
+    f = flit_of("WWWWWWWWWW");
+    f.seq = partner.next_seq & 511;
+    partner.inject_flit(f, ERROR_CLASSES, 0);
+    partner.auto_flits = 4;
+    wait_drained(2000);
+    read_counters();
+    wait_drained(2000);
+    w = new[10];
+    a = new[10];
+    d = new[10];
+    for (int i = 0; i < 10; i++) begin
+      w[i] = 1;
+      a[i] = REG_ACCEPTED + (i % 9);
+      d[i] = $urandom;
+    end
+    send_config(10, w, a, d);
+    wait_drained(2000);
+    read_counters();
+    wait_drained(2000);
+
+    // a clear that meets an increment: the clear executes in the cycle that an aborted flit is counted
+    $display("cycle %0d: clears against increments", cycle);
+    partner.gap = 0;
+    partner.rate_num = 1;
+    partner.rate_den = 1;
+    for (int i = 1; i <= 4; i++) begin
+      f = flit_of("RSWRSWRSWR");
+      f.set_config(1, 1, REG_ACCEPTED, 0);
+      f.set_config(3, 1, REG_REPLAY_REQUESTS, 0);
+      f.set_config(5, 1, REG_CRC_ERRORS, 0);
+      f.set_config(7, 1, REG_REPLAY_REQUESTS, 0);
+      partner.directed.push_back(f);
+      partner.plan_error(ERROR_NONE, 0);
+      partner.plan_error(ERROR_TRUNCATE, i);
+      partner.auto_flits = 2;
+      wait_drained(2000);
+      read_counters();
+      wait_drained(2000);
+    end
+
+    // configuration reads among line-rate traffic
+    $display("cycle %0d: configuration reads among traffic", cycle);
+    partner.gap = 0;
+    partner.rate_num = 25;
+    partner.rate_den = 32;
+    partner.auto_kind = KIND_MIXED;
+    partner.auto_flits = 120;
+    wait_partner_idle(3000);
+  endtask
+
+  task automatic run_resets();
+    rxd_flit f;
+    int phase;
+    partner.rate_num = 25;
+    partner.rate_den = 32;
+    partner.round_trip = 20;
+    partner.auto_kind = KIND_MIXED;
+
+    // random start: both resets together at their minimum lengths after random inputs
+    wait_reset_done();
+    $display("cycle %0d: traffic after a reset from a random start", cycle);
+    partner.auto_flits = 30;
+    wait_partner_idle(2000);
+
+    // core reset alone in mid-traffic, then an access in the first cycle after it
+    for (int i = 0; i < 2; i++) begin
+      partner.auto_flits = 1000;
+      wait_cycles(150 + 37 * i);
+      $display("cycle %0d: core reset alone in mid-traffic", cycle);
+      partner.auto_flits = 0;
+      access_flit = flit_of("RRRSSSWWWC");
+      access_flit.set_config(9, 0, REG_ACCEPTED, 0);
+      access_pending = 1;
+      core_reset(4);
+      partner.auto_flits = 40;
+      wait_partner_idle(2000);
+    end
+
+    // timer reset alone in mid-traffic, with a retry after it
+    $display("cycle %0d: timer reset alone in mid-traffic", cycle);
+    partner.auto_flits = 1000;
+    wait_cycles(100);
+    timer_reset(4);
+    wait_cycles(100);
+    partner.auto_flits = 0;
+    wait_drained(2000);
+    write_register(REG_CONTROL, 0);
+    wait_drained(1000);
+    partner.ignore_requests = 1;
+    partner.plan_error(ERROR_CRC, 0);
+    partner.auto_flits = 3;
+    wait_partner_idle(4000);
+    wait_drained(4000);
+
+    // both resets together, released in either order
+    for (int i = 0; i < 2; i++) begin
+      partner.auto_flits = 1000;
+      wait_cycles(120);
+      $display("cycle %0d: both resets together", cycle);
+      partner.auto_flits = 0;
+      access_flit = flit_of("WWWWWWWWWC");
+      access_flit.set_config(9, 0, REG_STATUS, 0);
+      access_pending = 1;
+      fork
+        core_reset(4 + 6 * i);
+        timer_reset(4 + 2 * (1 - i));
+      join
+      partner.auto_flits = 20;
+      wait_partner_idle(2000);
+    end
+
+    // core resets in each cycle of a tick crossing, each followed by a retry
+    wait_drained(2000);
+    write_register(REG_CONTROL, 0);
+    wait_drained(1000);
+    partner.ignore_requests = 1;
+    partner.plan_error(ERROR_CRC, 0);
+    partner.auto_flits = 2;
+    wait_drained(4000);
+    for (int j = 0; j < 4; j++) begin
+      phase = refmodel.phase_lo + 1;
+      while (phase - 10 + j < cycle + 2) phase += refmodel.tick_period;
+      while (cycle < phase - 10 + j) @(cycle_done);
+      $display("cycle %0d: core reset %0d cycles before a tick point at %0d (phase known %0d)", cycle, phase - cycle, phase,
+               refmodel.retry_seen);
+      core_reset(4);
+      write_register(REG_CONTROL, 0);
+      wait_drained(1000);
+      partner.ignore_requests = 1;
+      partner.plan_error(ERROR_CRC, 0);
+      partner.auto_flits = 2;
+      wait_drained(4000);
+    end
+
+    // timer resets around a toggle of the tick bit
+    for (int j = 0; j < 2; j++) begin
+      phase = refmodel.phase_lo + 1;
+      while (phase - 20 - 7 * j < cycle + 2) phase += refmodel.tick_period;
+      while (cycle < phase - 20 - 7 * j) @(cycle_done);
+      $display("cycle %0d: timer reset %0d cycles before a tick point", cycle, phase - cycle);
+      timer_reset(4);
+      partner.auto_flits = 20;
+      wait_drained(4000);
+    end
+  endtask
+
+  // Main
+  initial begin
+    stopped = 0;
+    recording = 1;
+    bench_errors = 0;
+    counting = 0;
+    window_segments = 0;
+    progress_every = 2000;
+    garbage_until = 0;
+    garbage_marker_cycle = -1;
+    garbage_from = 0;
+    access_pending = 0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    for (int l = 0; l < 4; l++) begin
+      lane_data[l] = '0;
+      lane_valid[l] = 1'b0;
+      lane_marker[l] = 1'b0;
+    end
+    seg_ready[0] = 1'b0;
+    seg_ready[1] = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    refmodel = new(test_name, period_ns > 0.0 ? period_ns : 1.0);
+    partner = new();
+    core = new();
+    cycle_limit = 40000;
+
+    // reset at time 0, or random inputs first
+    if (test_name == "resets") begin
+      rst_n = 1'b1;
+      tmr_rst_n = 1'b1;
+      core_reset_left = 0;
+      tmr_reset_left = 0;
+      reset_release = 0;
+      garbage_until = 60;
+    end else begin
+      rst_n = 1'b0;
+      tmr_rst_n = 1'b0;
+      core_reset_left = 12;
+      tmr_reset_left = 4;
+      reset_release = 12;
+    end
+    $display("run %s seed %0d, clk period %0.3f ns, revision %s, deskew depth %0d", test_name, seed, period_ns,
+             revision_name(), DESKEW_DEPTH);
+    if (test_name == "resets") begin
+      wait_cycles(50);
+      $display("cycle %0d: both resets from a random start", cycle);
+      fork
+        core_reset(4);
+        timer_reset(4);
+      join
+    end
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "back_to_back": run_back_to_back();
+      "replay": run_replay();
+      "sequence": run_sequence();
+      "alignment": run_alignment();
+      "ports": run_ports();
+      "merge": run_merge();
+      "overflow": run_overflow();
+      "registers": run_registers();
+      "resets": run_resets();
+      default: bench_error({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
