@@ -32,7 +32,7 @@
     "top": "allium_rxd_tb",
     "files": ["model/rxd_ref_pkg.sv", "tb/rxd_tb_pkg.sv", "tb/allium_rxd_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
