@@ -9,7 +9,7 @@ package rxd_ref_pkg;
 `endif
 
   // sizes
-  localparam int DESKEW_DEPTH = 2;
+  localparam int DESKEW_DEPTH = 1;
   localparam int CONFIG_ENTRIES = 4;
   localparam int PORT_ENTRIES = 5;
   localparam int QUEUE_ROWS [3] = '{16, 24, 24};
@@ -909,13 +909,6 @@ package rxd_ref_pkg;
         endcase
       end else begin
         data = snapshot[x % SNAP][e.addr];
-        if (r.cfg_data != data) begin
-          // these change at edges the ports do not pin down to one cycle
-          if (e.addr == REG_ALIGNMENT_LOSSES || e.addr == REG_FRAMING_ERRORS || e.addr == REG_REPLAY_REQUESTS ||
-              e.addr == REG_STATUS) begin
-            if (r.cfg_data == snapshot[(x + SNAP - 1) % SNAP][e.addr] || r.cfg_data == register_value(e.addr)) data = r.cfg_data;
-          end
-        end
       end
       if (r.cfg_write != e.write || r.cfg_addr != e.addr || r.cfg_error != error || r.cfg_data != data) begin
         mismatch(t, $sformatf("configuration reply w%0d a%02h d%08h e%0d, expected w%0d a%02h d%08h e%0d", r.cfg_write,
@@ -1338,6 +1331,13 @@ package rxd_ref_pkg;
             end
           end else begin
             request = least >= retry_interval();
+          end
+
+          // a held-off sequence error opens the episode silently, and the retry sends the request later
+          if (!request) begin
+            episode_pipe = 1;
+            add_effect(d + 1, EFFECT_EPISODE, 0, 1);
+            if (trace) $display("model: seq %0d held off in cycle %0d, episode opened without a request", flit_seq, d);
           end
         end
       end

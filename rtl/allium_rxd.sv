@@ -3,7 +3,7 @@
 module allium_rxd
   import rxd_pkg::*;
 #(
-  parameter int DESKEW_DEPTH = 2
+  parameter int DESKEW_DEPTH = 1
 ) (
   // Clocks, resets and test
   input  logic         clk,

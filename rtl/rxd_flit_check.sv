@@ -80,6 +80,7 @@ module rxd_flit_check (
   logic       reject_request;
   logic       sequence_error;
   logic       holdoff_done;
+  logic       reject_silent_open;
   logic       retry_request;
   logic       request;
 
@@ -174,14 +175,18 @@ module rxd_flit_check (
   assign line_error = abort_q | ~crc_ok_q | header_error_q | overflow_q;
 
   // Reject branch of the decision
+  // A sequence error inside the holdoff opens the episode without a request, so that the retry sends one once the
+  // holdoff ends. Without it a flit lost whole inside the holdoff would leave the link waiting for good.
   always_comb begin : reject_branch
     reject_request = 1'b0;
+    reject_silent_open = 1'b0;
     sequence_error = 1'b0;
     if (reject) begin
       if (line_error) begin
         reject_request = ~episode_open_q;
       end else begin
         reject_request = ~episode_open_q & holdoff_done;
+        reject_silent_open = ~episode_open_q & ~holdoff_done;
         sequence_error = 1'b1;
       end
     end
@@ -218,6 +223,9 @@ module rxd_flit_check (
     end else begin
       if (accept_q) begin
         episode_open_q <= 1'b0;
+      end
+      if (reject_silent_open) begin
+        episode_open_q <= 1'b1;
       end
       if (tick & ~&retry_count_q) begin
         retry_count_q <= retry_count_q + 9'd1;

@@ -314,6 +314,58 @@ module allium_rxd_tb;
     return f;
   endfunction
 
+  localparam string CLASS_LETTERS = "RSWC";
+
+  function automatic int class_total(string classes, int cls);
+    int n;
+    n = 0;
+    for (int s = 0; s < classes.len(); s++) begin
+      if (classes[s] == CLASS_LETTERS[cls]) n++;
+    end
+    return n;
+  endfunction
+
+  // segments of a flit on one port, given each queue's next count parity
+  function automatic int port_share(int parity [3], string classes, int port);
+    int n;
+    n = 0;
+    for (int q = 0; q < 3; q++) begin
+      for (int k = 0; k < class_total(classes, q); k++) begin
+        if ((parity[q] + k) % 2 == port) n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // Classes of ten segments, in random order, with the most on one port: segment k of a queue leaves on port k mod 2,
+  // so two queues whose next count is on that port take odd numbers of segments and the third an even number
+  function automatic string port_heavy_classes(int parity [3], int port);
+    int queues [$];
+    int sizes [3];
+    byte letters [$];
+    string text;
+    for (int q = 0; q < 3; q++) begin
+      if (parity[q] == port) queues.push_back(q);
+    end
+    queues.shuffle();
+    if (queues.size() >= 2) begin
+      sizes[queues[0]] = 2 * $urandom_range(4, 0) + 1;
+      sizes[queues[1]] = 2 * $urandom_range((9 - sizes[queues[0]]) / 2, 0) + 1;
+      sizes[3 - queues[0] - queues[1]] = 10 - sizes[queues[0]] - sizes[queues[1]];
+    end else begin
+      sizes[0] = 2 * $urandom_range(5, 0);
+      sizes[1] = 2 * $urandom_range(5 - sizes[0] / 2, 0);
+      sizes[2] = 10 - sizes[0] - sizes[1];
+    end
+    for (int q = 0; q < 3; q++) begin
+      repeat (sizes[q]) letters.push_back(CLASS_LETTERS[q]);
+    end
+    letters.shuffle();
+    text = "";
+    foreach (letters[s]) text = {text, string'(letters[s])};
+    return text;
+  endfunction
+
   task automatic send(string classes);
     partner.directed.push_back(flit_of(classes));
   endtask
@@ -461,6 +513,8 @@ module allium_rxd_tb;
     if (figure < 1560) bench_error($sformatf("segments_per_kcycle %0d below 1560", figure));
   endtask
 
+  localparam int PAIRS = 200;
+
   task automatic run_latency();
     string isolated [16] = '{"RRRSSSWWW-", "RRRSSSWWW-", "WWWWWWWWWW", "RRRRRRRRRR", "SSSSSSSSSS", "RRRRRRSSSS",
                              "SSWWWWWWWS", "RSWRSWRSWR", "RRRSSSWWWC", "R-S-W-R-S-", "-W-W-W-W-W", "RRRRRWWWWW",
@@ -486,6 +540,30 @@ module allium_rxd_tb;
         6: begin send("RRRSSSWWWC"); send("CWWWRRRSSS"); end
         default: begin send("RRRRRRRRRR"); send("RRRRRRRRRR"); end
       endcase
+      wait_partner_idle(200);
+      partner.gap = 40;
+      wait_cycles(40);
+    end
+    // back-to-back pairs that put 6 and 5 segments on one port, which is the most that the queue counts allow
+    $display("cycle %0d: %0d back-to-back pairs with 11 of 20 segments on one port", cycle, PAIRS);
+    for (int i = 0; i < PAIRS; i++) begin
+      int parity [3];
+      int port;
+      int share;
+      string first;
+      string second;
+      for (int q = 0; q < 3; q++) parity[q] = partner.credits_spent[q] % 2;
+      port = parity[0] + parity[1] + parity[2] >= 2 ? 1 : 0;
+      first = port_heavy_classes(parity, port);
+      share = port_share(parity, first, port);
+      for (int q = 0; q < 3; q++) parity[q] = (parity[q] + class_total(first, q)) % 2;
+      second = port_heavy_classes(parity, port);
+      share += port_share(parity, second, port);
+      if (share != 11) bench_error($sformatf("pair %s %s puts %0d segments on port %0d", first, second, share, port));
+      if ($test$plusargs("trace")) $display("cycle %0d: pair %s %s, 11 segments on port %0d", cycle, first, second, port);
+      partner.gap = 0;
+      send(first);
+      send(second);
       wait_partner_idle(200);
       partner.gap = 40;
       wait_cycles(40);
@@ -565,6 +643,36 @@ module allium_rxd_tb;
       partner.plan_error(ERROR_CRC, 0);
       wait_partner_idle(3000);
       wait_drained(3000);
+    end
+
+    // a retry interval longer than the round trip from here on
+    write_register(REG_CONTROL, 1);
+    wait_drained(1000);
+
+    // a flit lost whole inside the holdoff: the next flits open the episode silently, and only the retry can recover,
+    // so the partner's own ack timeout is off and its window fills
+    $display("cycle %0d: flit lost whole inside the holdoff, REPLAY_RETRY 1", cycle);
+    partner.ack_timeout = 0;
+    partner.auto_flits = 4;
+    partner.plan_error(ERROR_NONE, 0);
+    partner.plan_error(ERROR_CRC, 0);
+    wait_drained(3000);
+    partner.plan_error(ERROR_NO_MARKER, 0);
+    partner.auto_flits = partner.max_unacked + 12;
+    wait_partner_idle(6000);
+    wait_drained(6000);
+    partner.ack_timeout = 2500;
+
+    // a lost request whose retry the partner acts on twice, the second time after the accept ended the episode
+    $display("cycle %0d: retried request acted on again after the episode, REPLAY_RETRY 1", cycle);
+    for (int i = 0; i < 2; i++) begin
+      partner.ignore_requests = 1;
+      partner.stale_delay = 50 + 30 * i;
+      partner.auto_flits = 16;
+      partner.plan_error(ERROR_NONE, 0);
+      partner.plan_error(ERROR_CRC, 0);
+      wait_partner_idle(6000);
+      wait_drained(6000);
     end
 
     // a lost request: the retry repeats it after N+1 tick edges
@@ -655,8 +763,8 @@ module allium_rxd_tb;
   endtask
 
   task automatic run_alignment();
-    int skews [8][4] = '{'{0, 0, 0, 0}, '{1, 0, 0, 0}, '{0, 2, 0, 0}, '{0, 0, 1, 2}, '{2, 1, 0, 0}, '{0, 0, 0, 2},
-                         '{2, 2, 1, 0}, '{1, 2, 0, 1}};
+    int skews [8][4] = '{'{0, 0, 0, 0}, '{1, 0, 0, 0}, '{0, 1, 0, 0}, '{0, 0, 1, 1}, '{1, 1, 0, 0}, '{0, 0, 0, 1},
+                         '{1, 1, 1, 0}, '{1, 0, 1, 1}};
     partner.rate_num = 25;
     partner.rate_den = 32;
     partner.round_trip = 20;
@@ -782,7 +890,18 @@ module allium_rxd_tb;
 
   task automatic run_overflow();
     rxd_flit f;
+    string beats;
     wait_reset_done();
+
+    // a request row opened right after its full predecessor was read, from reset
+    $display("cycle %0d: request row opened after a full row was read", cycle);
+    send("RRRRRRRRSS");
+    wait_drained(1000);
+    send("RSSSSSSSSS");
+    wait_drained(1000);
+    read_counters();
+    wait_drained(1000);
+    core_reset(4);
 
     // rows of six at full credit use, nothing read
     $display("cycle %0d: rows of six at full credit use with both ports held", cycle);
@@ -840,8 +959,56 @@ module allium_rxd_tb;
     core.hold[0] = 0;
     core.hold[1] = 0;
     wait_drained(5000);
-    partner.ack_timeout = 0;
+    partner.ack_timeout = 2500;
     partner.obey_credits = 1;
+    partner.auto_kind = KIND_LINE;
+
+    // The reader's request head rests at the end of row 0, closed short with seven, while port 1 holds segment 7.
+    // Rows 1 to 14 then close with six and row 15 opens, so a corrupted flit of requests wraps round to row 0.
+    $display("cycle %0d: request row closed short at the reader's head, then reopened by a corrupted flit", cycle);
+    core_reset(4);
+    send("RRRRRRR-SS");
+    wait_drained(1000);
+    core.hold[1] = 1;
+    send("WWWWWWWWWW");
+    beats = "SSSSS-SR";
+    repeat (14) beats = {beats, "RRRRR-SSSSSSS-SR"};
+    while (beats.len() % 10 != 0) beats = {beats, "-"};
+    for (int i = 0; i < beats.len(); i += 10) send(beats.substr(i, i + 9));
+    wait_partner_idle(3000);
+    wait_cycles(60);
+    for (int i = 0; i < 2; i++) begin
+      f = flit_of("RRRRRRRRRR");
+      f.seq = partner.next_seq & 511;
+      partner.inject_flit(f, ERROR_CRC, 0);
+      wait_partner_idle(500);
+      wait_cycles(40);
+    end
+    send("RRRRR-----");
+    wait_partner_idle(500);
+    wait_cycles(40);
+    core.hold[1] = 0;
+    wait_drained(5000);
+
+    // write-data rows closed short with seven and six, then a rejected flit rolls back while none of them is read
+    $display("cycle %0d: write-data rows closed short, then a rollback before they are read", cycle);
+    core_reset(4);
+    core.hold[0] = 1;
+    core.hold[1] = 1;
+    beats = "WWWWWWW-SSSSSSS-SW";
+    repeat (8) beats = {beats, "WWWWW-SSSSSSS-SW"};
+    while (beats.len() % 10 != 0) beats = {beats, "-"};
+    for (int i = 0; i < beats.len(); i += 10) send(beats.substr(i, i + 9));
+    wait_partner_idle(3000);
+    wait_cycles(40);
+    f = flit_of("WSWSWSWSWS");
+    f.seq = partner.next_seq & 511;
+    partner.inject_flit(f, ERROR_CRC, 0);
+    wait_partner_idle(500);
+    wait_cycles(40);
+    core.hold[0] = 0;
+    core.hold[1] = 0;
+    wait_drained(5000);
   endtask
 
   task automatic run_registers();
