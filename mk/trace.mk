@@ -1,7 +1,7 @@
 # Trace match of the current RTL against the architectural RTL
 
 # the first RTL that passed the whole bench
-ARCH_COMMIT ?= 820a3d5
+ARCH_COMMIT ?= 1b29508
 
 .PHONY: trace trace-fault
 

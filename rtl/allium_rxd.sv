@@ -136,10 +136,12 @@ module allium_rxd
   logic [1:0]        result_write;
   logic [1:0][2:0]   result_group;
   logic [1:0][5:0]   result_row;
+  logic [1:0][2:0]   result_position;
+  logic [7:0]        result_group_write;
   logic [2:0][7:0]   committed_count;
   logic [2:0][7:0]   speculative_count;
   logic [63:0][15:0] record_group;
-  logic [63:0][3:0]  record_length;
+  logic [63:0][3:0]  record_length_next;
 
   // Bank groups
   logic [7:0]        group_write;
@@ -275,25 +277,27 @@ module allium_rxd
 
   // Bank allocator
   rxd_bank_alloc u_bank_alloc (
-    .clk               (clk),
-    .reset             (reset),
-    .scan_en           (scan_en),
-    .beat_valid        (beat_valid),
-    .seg_valid         (seg_valid),
-    .seg_class         (seg_class),
-    .write_enable      (write_enable),
-    .decide_valid      (decide_valid),
-    .accept            (accept),
-    .reject_q          (reject_q),
-    .head_row          (head_row),
-    .overflow          (buffer_overflow),
-    .result_write      (result_write),
-    .result_group      (result_group),
-    .result_row        (result_row),
-    .committed_count   (committed_count),
-    .speculative_count (speculative_count),
-    .record_group      (record_group),
-    .record_length     (record_length)
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .beat_valid         (beat_valid),
+    .seg_valid          (seg_valid),
+    .seg_class          (seg_class),
+    .write_enable       (write_enable),
+    .decide_valid       (decide_valid),
+    .accept             (accept),
+    .reject_q           (reject_q),
+    .head_row           (head_row),
+    .overflow           (buffer_overflow),
+    .result_write       (result_write),
+    .result_group       (result_group),
+    .result_row         (result_row),
+    .result_position    (result_position),
+    .result_group_write (result_group_write),
+    .committed_count    (committed_count),
+    .speculative_count  (speculative_count),
+    .record_group       (record_group),
+    .record_length_next (record_length_next)
   );
 
   // Write crossbar
@@ -340,13 +344,18 @@ module allium_rxd
   rxd_reader u_reader (
     .clk                (clk),
     .reset              (reset),
+    .decide_valid       (decide_valid),
     .accept             (accept),
     .reject_q           (reject_q),
-    .write_set          (group_write),
+    .write_set          (result_group_write),
     .committed_count    (committed_count),
     .speculative_count  (speculative_count),
     .record_group       (record_group),
-    .record_length      (record_length),
+    .record_length_next (record_length_next),
+    .result_write       (result_write),
+    .result_group       (result_group),
+    .result_row         (result_row),
+    .result_position    (result_position),
     .head_row           (head_row),
     .port_release       (port_release),
     .group_read         (group_read),

@@ -24,12 +24,14 @@ module rxd_bank_alloc (
   output logic [1:0]        result_write,
   output logic [1:0][2:0]   result_group,
   output logic [1:0][5:0]   result_row,
+  output logic [1:0][2:0]   result_position,
+  output logic [7:0]        result_group_write,
 
   // Reader view
   output logic [2:0][7:0]   committed_count,
   output logic [2:0][7:0]   speculative_count,
   output logic [63:0][15:0] record_group,
-  output logic [63:0][3:0]  record_length
+  output logic [63:0][3:0]  record_length_next
 );
 
   logic [2:0][5:0] first_row;
@@ -76,6 +78,9 @@ module rxd_bank_alloc (
 
   logic [1:0]      result_write_q;
   logic [1:0][2:0] result_group_q;
+  logic [1:0][2:0] group_next;
+  logic [7:0]      group_write_next;
+  logic [7:0]      result_group_write_q;
   logic [1:0][5:0] result_row_q;
   logic [1:0][2:0] result_position_q;
   logic [1:0]      result_open_q;
@@ -188,21 +193,31 @@ module rxd_bank_alloc (
   assign committed_count = committed_count_q;
   assign speculative_count = speculative_count_q;
 
+  // Decode the groups written, for the reader's blocked-group mask
+  assign group_next = use_restart ? restart_group : continue_group;
+
+  for (genvar g = 0; g < 8; g++) begin : g_group_write
+    assign group_write_next[g] = written & ((|queue_a & (group_next[0] == 3'(g))) |
+                                            (|queue_b & (group_next[1] == 3'(g))));
+  end
+
   // Allocation-result registers
   always_ff @(posedge clk) begin
     if (reset) begin
       result_write_q <= 2'b00;
+      result_group_write_q <= 8'd0;
       result_open_q <= 2'b00;
       result_short_q <= 1'b0;
     end else begin
       result_write_q <= {|queue_b, |queue_a} & {2{written}};
+      result_group_write_q <= group_write_next;
       result_open_q <= (use_restart ? restart_open : continue_open) & {2{written}};
       result_short_q <= written & (use_restart ? restart_short : continue_short);
     end
   end
 
   always_ff @(posedge clk) begin
-    result_group_q <= use_restart ? restart_group : continue_group;
+    result_group_q <= group_next;
     result_row_q <= use_restart ? restart_row : continue_row;
     result_position_q <= use_restart ? restart_position : continue_position;
     result_short_row_q <= use_restart ? restart_short_row : continue_short_row;
@@ -212,6 +227,8 @@ module rxd_bank_alloc (
   assign result_write = result_write_q;
   assign result_group = result_group_q;
   assign result_row = result_row_q;
+  assign result_position = result_position_q;
+  assign result_group_write = result_group_write_q;
 
   // Row records, written one cycle after the allocation
   for (genvar r = 0; r < 64; r++) begin : g_row
@@ -222,6 +239,8 @@ module rxd_bank_alloc (
     logic        rollback_hit;
     logic        row_clock;
     logic [15:0] group_q;
+    logic [3:0]  length_q;
+    logic [3:0]  length_next;
 
     assign hit_a = result_write_q[0] & (result_row_q[0] == 6'(r));
     assign hit_b = result_write_q[1] & (result_row_q[1] == 6'(r));
@@ -253,15 +272,23 @@ module rxd_bank_alloc (
     assign short_hit = result_short_q & (result_short_row_q == 6'(r));
     assign rollback_hit = reject_q & ((committed_row_q[0] == 6'(r)) | (committed_row_q[1] == 6'(r)) | (committed_row_q[2] == 6'(r)));
 
-    always_ff @(posedge clk) begin
+    // Give the reader the length of the next cycle, which it looks up one cycle ahead
+    always_comb begin
+      length_next = length_q;
       if (reset) begin
-        record_length[r] <= 4'd8;
+        length_next = 4'd8;
       end else if (short_hit) begin
-        record_length[r] <= result_short_length_q;
+        length_next = result_short_length_q;
       end else if (open_hit || rollback_hit) begin
-        record_length[r] <= 4'd8;
+        length_next = 4'd8;
       end
     end
+
+    always_ff @(posedge clk) begin
+      length_q <= length_next;
+    end
+
+    assign record_length_next[r] = length_next;
   end
 
 endmodule

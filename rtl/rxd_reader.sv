@@ -5,17 +5,22 @@ module rxd_reader (
   input  logic              reset,
 
   // Decision
+  input  logic              decide_valid,
   input  logic              accept,
   input  logic              reject_q,
 
   // Groups written in the SRAM cycle of this cycle's reads
   input  logic [7:0]        write_set,
 
-  // Allocator view
+  // Allocator view, with the record writes and lengths of the next edge
   input  logic [2:0][7:0]   committed_count,
   input  logic [2:0][7:0]   speculative_count,
   input  logic [63:0][15:0] record_group,
-  input  logic [63:0][3:0]  record_length,
+  input  logic [63:0][3:0]  record_length_next,
+  input  logic [1:0]        result_write,
+  input  logic [1:0][2:0]   result_group,
+  input  logic [1:0][5:0]   result_row,
+  input  logic [1:0][2:0]   result_position,
   output logic [2:0][5:0]   head_row,
 
   // Output FIFO entries freed
@@ -30,52 +35,65 @@ module rxd_reader (
   output logic [1:0][7:0]   column_count
 );
 
-  logic [2:0][5:0]  first_row;
+  localparam int HEAD = 0;
+  localparam int AFTER_ONE = 1;
+  localparam int AFTER_TWO = 2;
+  localparam int ROLLBACK = 3;
 
+  // Head pointer and the view of its two segments
+  typedef struct packed {
+    logic [5:0] row;
+    logic [3:0] position;
+    logic [7:0] count;
+    logic [5:0] following;
+    logic       first_in_row;
+    logic       second_in_row;
+    logic       second_at_start;
+    logic [1:0] first_group;
+    logic [1:0] second_group;
+    logic       first_exists;
+    logic       second_exists;
+    logic       first_committed;
+    logic       second_committed;
+  } place_t;
+
+  logic [2:0][5:0]  first_row;
+  logic [2:0][5:0]  first_following;
+
+  // Head as corrected for a rollback, with its segments looked up one cycle ahead
+  // The head's column has a register of its own, apart from the count, so that the arbitration sees a small load.
   logic [2:0][5:0]  head_row_q;
   logic [2:0][3:0]  head_position_q;
   logic [2:0][7:0]  head_count_q;
+  logic [2:0]       head_in_column_zero_q;
+  logic [2:0][5:0]  following_row_q;
+  logic [2:0]       first_in_row_q;
+  logic [2:0]       second_in_row_q;
+  logic [2:0]       second_at_start_q;
+  logic [2:0][1:0]  first_group_q;
+  logic [2:0][1:0]  second_group_q;
+  logic [2:0]       first_exists_q;
+  logic [2:0]       second_exists_q;
+  logic [2:0]       first_speculative_q;
+  logic [2:0]       second_speculative_q;
+  logic [2:0]       committed_one_q;
+  logic [2:0]       committed_two_q;
+
   logic [2:0][5:0]  rollback_row_q;
   logic [2:0][3:0]  rollback_position_q;
   logic [2:0][7:0]  rollback_count_q;
   logic [1:0]       round_robin_q;
   logic [1:0][2:0]  fill_q;
   logic [1:0][2:0]  speculative_fill_q;
-  logic [2:0]       ahead_q;
+  logic [1:0]       room_held_q;
+  logic [1:0]       room_released_q;
+  logic [2:0]       hold_q;
   logic             accept_q;
-  logic [2:0][7:0]  readable_q;
 
-  logic [2:0][5:0]  current_row;
-  logic [2:0][3:0]  current_position;
-  logic [2:0][7:0]  current_count;
-  logic [2:0][5:0]  following_row;
-  logic [2:0][15:0] row_record;
-  logic [2:0][3:0]  row_length;
-  logic [2:0][3:0]  following_record;
-  logic [63:0][3:0] record_start;
-
-  logic [2:0][7:0]  readable_count;
-  logic [2:0][7:0]  committed_available;
-  logic [2:0][7:0]  readable_available;
-  logic [2:0]       hold;
-  logic [2:0]       committed_one;
-  logic [2:0]       committed_two;
   logic [1:0]       committed_waiting;
-  logic [2:0]       speculative_issue;
-  logic [2:0]       first_exists;
-  logic [2:0]       second_exists;
-  logic [2:0]       first_speculative;
-  logic [2:0]       second_speculative;
-  logic [2:0]       first_in_row;
-  logic [2:0]       second_in_row;
-  logic [2:0]       second_at_start;
-  logic [2:0][1:0]  first_group;
-  logic [2:0][1:0]  second_group;
+  logic [2:0]       first_column;
   logic [2:0][5:0]  first_row_address;
   logic [2:0][5:0]  second_row_address;
-  logic [2:0][3:0]  first_position_index;
-  logic [2:0][3:0]  second_position_index;
-  logic [2:0]       first_column;
   logic [2:0]       first_blocked;
   logic [2:0]       second_blocked;
   logic [2:0]       first_ready;
@@ -83,6 +101,12 @@ module rxd_reader (
 
   logic [1:0][2:0]  fill_current;
   logic [1:0][2:0]  speculative_fill_current;
+  logic [1:0][2:0]  fill_next;
+  logic [1:0][2:0]  speculative_fill_next;
+  logic [1:0][2:0]  fill_kept;
+  logic [1:0]       fill_grows;
+  logic [1:0]       room_held_next;
+  logic [1:0]       room_released_next;
   logic [1:0]       room;
 
   logic [2:0]       issue_first;
@@ -91,22 +115,44 @@ module rxd_reader (
   logic [1:0]       winner;
   logic [1:0]       column_taken;
   logic [1:0][1:0]  column_group;
-
-  logic [2:0][5:0]  after_one_row;
-  logic [2:0][3:0]  after_one_position;
-  logic [2:0][5:0]  after_two_row;
-  logic [2:0][3:0]  after_two_position;
-  logic [2:0][5:0]  head_row_next;
-  logic [2:0][3:0]  head_position_next;
-  logic [2:0][7:0]  head_count_next;
-  logic [2:0][5:0]  rollback_row_next;
-  logic [2:0][3:0]  rollback_position_next;
-  logic [2:0][7:0]  rollback_count_next;
   logic [1:0]       column_speculative_issue;
+  logic [2:0]       speculative_issue;
+
+  logic [2:0][15:0] head_record;
+  logic [2:0][3:0]  head_length;
+  logic [2:0][15:0] following_record;
+  logic [2:0][3:0]  following_length;
+  logic [2:0][3:0]  after_following_start;
+
+  logic             reject_next;
+  logic             accept_next;
+  logic [2:0][7:0]  readable_ahead;
+  logic [2:0][7:0]  committed_ahead;
+  logic [2:0][7:0]  readable_rollback;
+  logic [2:0][7:0]  committed_rollback;
+
+  logic [2:0][3:0][5:0]  candidate_row;
+  logic [2:0][3:0][3:0]  candidate_position;
+  logic [2:0][3:0][7:0]  candidate_count;
+  logic [2:0][3:0][5:0]  candidate_following;
+  logic [2:0][3:0][15:0] candidate_record;
+  logic [2:0][3:0][3:0]  candidate_length;
+  logic [2:0][3:0][3:0]  candidate_start;
+  place_t [2:0][3:0]     candidate;
+  logic [2:0][2:0][1:0]  committed_pick;
+  logic [2:0][2:0][1:0]  head_pick;
+  place_t [2:0][2:0]     head_after;
+  place_t [2:0][2:0]     rollback_after;
+  place_t [2:0]          head_next;
+  place_t [2:0]          rollback_next;
+  logic [2:0]            hold_next;
 
   assign first_row[0] = 6'd0;
   assign first_row[1] = 6'd16;
   assign first_row[2] = 6'd40;
+  assign first_following[0] = 6'd1;
+  assign first_following[1] = 6'd17;
+  assign first_following[2] = 6'd41;
 
   // Step to the next row within the queue's range
   function automatic logic [5:0] row_after(input logic [5:0] current, input int queue);
@@ -137,109 +183,57 @@ module rxd_reader (
     return result;
   endfunction
 
-  // Roll the heads back after a rejected decision
-  assign current_row = reject_q ? rollback_row_q : head_row_q;
-  assign current_position = reject_q ? rollback_position_q : head_position_q;
-  assign current_count = reject_q ? rollback_count_q : head_count_q;
+  // Apply the group records written at the next edge
+  function automatic logic [15:0] record_after_write(
+    input logic [15:0]      record,
+    input logic [5:0]       row,
+    input logic [1:0]       write,
+    input logic [1:0][2:0]  group,
+    input logic [1:0][5:0]  write_row,
+    input logic [1:0][2:0]  position
+  );
+    logic [15:0] result;
+    result = record;
+    for (int p = 0; p < 8; p++) begin
+      if (write[1] && write_row[1] == row && position[1] == 3'(p)) begin
+        result[2*p +: 2] = group[1][1:0];
+      end else if (write[0] && write_row[0] == row && position[0] == 3'(p)) begin
+        result[2*p +: 2] = group[0][1:0];
+      end
+    end
+    return result;
+  endfunction
 
   // Give the allocator the committed heads, since speculative reads can still roll back
   assign head_row = rollback_row_q;
 
-  // Delay the speculative count to the slots already written
-  // A read issued in cycle c reaches the SRAM at edge c+2, and a slot allocated in cycle c-1 is written only then.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      readable_q <= '0;
-      accept_q <= 1'b0;
-    end else begin
-      readable_q <= speculative_count;
-      accept_q <= accept;
-    end
-  end
-
-  // Fall back to the committed count while a rejected flit rolls back
-  assign readable_count = reject_q ? committed_count : readable_q;
-
-  // Look up the head row's record and the start of the row after it
-  for (genvar r = 0; r < 64; r++) begin : g_record_start
-    assign record_start[r] = record_group[r][3:0];
-  end
-
-  always_comb begin
-    row_record = '0;
-    row_length = '0;
-    following_record = '0;
-    for (int q = 0; q < 3; q++) begin
-      following_row[q] = row_after(current_row[q], q);
-      for (int r = 0; r < 64; r++) begin
-        if (row_in_queue(r, q) && current_row[q] == 6'(r)) begin
-          row_record[q] = row_record[q] | record_group[r];
-          row_length[q] = row_length[q] | record_length[r];
-        end
-        if (row_in_queue(r, q) && following_row[q] == 6'(r)) begin
-          following_record[q] = following_record[q] | record_start[r];
-        end
-      end
-    end
-  end
-
-  // Locate the head segment and the one after it
-  // While speculative reads are outstanding the head is past the committed count, and every read is speculative.
-  for (genvar q = 0; q < 3; q++) begin : g_queue
-    assign committed_available[q] = committed_count[q] - current_count[q];
-    assign readable_available[q] = readable_count[q] - current_count[q];
-    assign first_speculative[q] = hold[q] | (committed_available[q] == 8'd0);
-    assign second_speculative[q] = hold[q] | (committed_available[q] < 8'd2);
-    assign first_exists[q] = readable_available[q] != 8'd0;
-    assign second_exists[q] = readable_available[q] > 8'd1;
-
-    assign first_position_index[q] = current_position[q];
-    assign second_position_index[q] = current_position[q] + 4'd1;
-    assign first_in_row[q] = first_position_index[q] < row_length[q];
-    assign second_in_row[q] = second_position_index[q] < row_length[q];
-    assign second_at_start[q] = second_position_index[q] == row_length[q];
-
-    assign first_group[q] = first_in_row[q] ? row_record[q][2*first_position_index[q][2:0] +: 2] : following_record[q][1:0];
-    assign first_row_address[q] = first_in_row[q] ? current_row[q] : following_row[q];
-    assign second_group[q] = second_in_row[q] ? row_record[q][2*second_position_index[q][2:0] +: 2] :
-                             second_at_start[q] ? following_record[q][1:0] : following_record[q][3:2];
-    assign second_row_address[q] = second_in_row[q] ? current_row[q] : following_row[q];
-    assign first_column[q] = current_count[q][0];
-
-    // Track the head after one or two reads
-    assign after_one_row[q] = first_in_row[q] ? current_row[q] : following_row[q];
-    assign after_one_position[q] = first_in_row[q] ? second_position_index[q] : 4'd1;
-    assign after_two_row[q] = second_in_row[q] ? current_row[q] : following_row[q];
-    assign after_two_position[q] = second_in_row[q] ? current_position[q] + 4'd2 : second_at_start[q] ? 4'd1 : 4'd2;
+  // Place the two head segments
+  for (genvar q = 0; q < 3; q++) begin : g_head
+    assign first_column[q] = ~head_in_column_zero_q[q];
+    assign first_row_address[q] = first_in_row_q[q] ? head_row_q[q] : following_row_q[q];
+    assign second_row_address[q] = second_in_row_q[q] ? head_row_q[q] : following_row_q[q];
   end
 
   // Find committed segments not yet read, per column
   // A speculative read waits until no queue has one on its column, so that speculative entries stay the youngest of
   // their port and a reject can drop them from the tail.
-  for (genvar q = 0; q < 3; q++) begin : g_committed
-    assign committed_one[q] = ~hold[q] & (committed_available[q] != 8'd0);
-    assign committed_two[q] = ~hold[q] & (committed_available[q] > 8'd1);
-  end
-
   for (genvar p = 0; p < 2; p++) begin : g_waiting
-    assign committed_waiting[p] = |(committed_two | (committed_one & (p[0] ? first_column : ~first_column)));
+    assign committed_waiting[p] = |(committed_two_q | (committed_one_q & (p[0] ? first_column : ~first_column)));
   end
 
   // Block groups written in the same SRAM cycle
   for (genvar q = 0; q < 3; q++) begin : g_blocked
-    assign first_blocked[q] = write_set[{first_column[q], first_group[q]}] |
-                              (first_speculative[q] & committed_waiting[first_column[q]]);
-    assign second_blocked[q] = write_set[{~first_column[q], second_group[q]}] |
-                               (second_speculative[q] & committed_waiting[~first_column[q]]);
-    assign first_ready[q] = first_exists[q] & ~first_blocked[q] & room[first_column[q]];
-    assign second_ready[q] = second_exists[q] & ~second_blocked[q] & room[~first_column[q]];
+    assign first_blocked[q] = write_set[{first_column[q], first_group_q[q]}] |
+                              (first_speculative_q[q] & committed_waiting[first_column[q]]);
+    assign second_blocked[q] = write_set[{~first_column[q], second_group_q[q]}] |
+                               (second_speculative_q[q] & committed_waiting[~first_column[q]]);
+    assign first_ready[q] = first_exists_q[q] & ~first_blocked[q] & room[first_column[q]];
+    assign second_ready[q] = second_exists_q[q] & ~second_blocked[q] & room[~first_column[q]];
   end
 
-  // Count reads in flight and entries held per port, dropping speculative ones on a reject
+  // Find room in each output FIFO, from flags registered for both outcomes of the release
   for (genvar p = 0; p < 2; p++) begin : g_room
-    assign fill_current[p] = fill_q[p] - {2'd0, port_release[p]} - (reject_q ? speculative_fill_q[p] : 3'd0);
-    assign speculative_fill_current[p] = (accept_q | reject_q) ? 3'd0 : speculative_fill_q[p];
-    assign room[p] = fill_current[p] < 3'd5;
+    assign room[p] = port_release[p] ? room_released_q[p] : room_held_q[p];
   end
 
   // Arbitrate round robin over the queues
@@ -281,19 +275,19 @@ module rxd_reader (
     for (int q = 0; q < 3; q++) begin
       if (issue_first[q]) begin
         column_read[first_column[q]] = 1'b1;
-        column_speculative[first_column[q]] = first_speculative[q];
+        column_speculative[first_column[q]] = first_speculative_q[q];
         column_queue[first_column[q]] = 2'(q);
-        column_count[first_column[q]] = current_count[q];
+        column_count[first_column[q]] = head_count_q[q];
         column_row[first_column[q]] = first_row_address[q];
-        column_group[first_column[q]] = first_group[q];
+        column_group[first_column[q]] = first_group_q[q];
       end
       if (issue_second[q]) begin
         column_read[~first_column[q]] = 1'b1;
-        column_speculative[~first_column[q]] = second_speculative[q];
+        column_speculative[~first_column[q]] = second_speculative_q[q];
         column_queue[~first_column[q]] = 2'(q);
-        column_count[~first_column[q]] = current_count[q] + 8'd1;
+        column_count[~first_column[q]] = head_count_q[q] + 8'd1;
         column_row[~first_column[q]] = second_row_address[q];
-        column_group[~first_column[q]] = second_group[q];
+        column_group[~first_column[q]] = second_group_q[q];
       end
     end
   end
@@ -302,83 +296,275 @@ module rxd_reader (
     assign group_read[g] = column_read[g / 4] & (column_group[g / 4] == 2'(g % 4));
   end
 
-  // Advance the heads, and keep the heads after committed reads only
-  // Speculative reads are always the youngest, so the committed head holds while any is outstanding.
-  for (genvar q = 0; q < 3; q++) begin : g_ahead
-    assign hold[q] = ahead_q[q] & ~accept_q & ~reject_q;
-    assign speculative_issue[q] = (issue_first[q] & first_speculative[q]) | (issue_second[q] & second_speculative[q]);
-  end
-
+  // Look up the records of the rows that the head can reach at the next edge
   always_comb begin
+    head_record = '0;
+    head_length = '0;
+    following_record = '0;
+    following_length = '0;
+    after_following_start = '0;
     for (int q = 0; q < 3; q++) begin
-      head_row_next[q] = current_row[q];
-      head_position_next[q] = current_position[q];
-      head_count_next[q] = current_count[q];
-      if (issue_first[q] && issue_second[q]) begin
-        head_row_next[q] = after_two_row[q];
-        head_position_next[q] = after_two_position[q];
-        head_count_next[q] = current_count[q] + 8'd2;
-      end else if (issue_first[q]) begin
-        head_row_next[q] = after_one_row[q];
-        head_position_next[q] = after_one_position[q];
-        head_count_next[q] = current_count[q] + 8'd1;
-      end
-      rollback_row_next[q] = current_row[q];
-      rollback_position_next[q] = current_position[q];
-      rollback_count_next[q] = current_count[q];
-      if (hold[q]) begin
-        rollback_row_next[q] = rollback_row_q[q];
-        rollback_position_next[q] = rollback_position_q[q];
-        rollback_count_next[q] = rollback_count_q[q];
-      end else if (issue_second[q] && !second_speculative[q]) begin
-        rollback_row_next[q] = after_two_row[q];
-        rollback_position_next[q] = after_two_position[q];
-        rollback_count_next[q] = current_count[q] + 8'd2;
-      end else if (issue_first[q] && !first_speculative[q]) begin
-        rollback_row_next[q] = after_one_row[q];
-        rollback_position_next[q] = after_one_position[q];
-        rollback_count_next[q] = current_count[q] + 8'd1;
+      for (int r = 0; r < 64; r++) begin
+        if (row_in_queue(r, q) && head_row_q[q] == 6'(r)) begin
+          head_record[q] = head_record[q] | record_group[r];
+          head_length[q] = head_length[q] | record_length_next[r];
+        end
+        if (row_in_queue(r, q) && following_row_q[q] == 6'(r)) begin
+          following_record[q] = following_record[q] | record_group[r];
+          following_length[q] = following_length[q] | record_length_next[r];
+        end
+        if (row_in_queue(r, q) && row_after(following_row_q[q], q) == 6'(r)) begin
+          after_following_start[q] = after_following_start[q] | record_group[r][3:0];
+        end
       end
     end
   end
 
-  // Heads and round robin pointer
+  // Form the four places where the head can stand at the next edge
+  for (genvar q = 0; q < 3; q++) begin : g_candidate
+    logic [5:0]  following_next;
+    logic [5:0]  rollback_following;
+    logic [15:0] head_written;
+    logic [15:0] following_written;
+    logic [3:0]  after_following_written;
+
+    assign following_next = row_after(following_row_q[q], q);
+    assign rollback_following = row_after(rollback_row_q[q], q);
+
+    // Apply the group writes of the next edge to every record looked up
+    assign head_written = record_after_write(head_record[q], head_row_q[q], result_write, result_group,
+                                             result_row, result_position);
+    assign following_written = record_after_write(following_record[q], following_row_q[q], result_write,
+                                                  result_group, result_row, result_position);
+    assign after_following_written = 4'(record_after_write({12'd0, after_following_start[q]}, following_next,
+                                                           result_write, result_group, result_row, result_position));
+
+    // Stay at the head
+    assign candidate_row[q][HEAD] = head_row_q[q];
+    assign candidate_position[q][HEAD] = head_position_q[q];
+    assign candidate_count[q][HEAD] = head_count_q[q];
+    assign candidate_following[q][HEAD] = following_row_q[q];
+    assign candidate_record[q][HEAD] = head_written;
+    assign candidate_length[q][HEAD] = head_length[q];
+    assign candidate_start[q][HEAD] = following_written[3:0];
+
+    // Step over one segment
+    assign candidate_row[q][AFTER_ONE] = first_in_row_q[q] ? head_row_q[q] : following_row_q[q];
+    assign candidate_position[q][AFTER_ONE] = first_in_row_q[q] ? head_position_q[q] + 4'd1 : 4'd1;
+    assign candidate_count[q][AFTER_ONE] = head_count_q[q] + 8'd1;
+    assign candidate_following[q][AFTER_ONE] = first_in_row_q[q] ? following_row_q[q] : following_next;
+    assign candidate_record[q][AFTER_ONE] = first_in_row_q[q] ? head_written : following_written;
+    assign candidate_length[q][AFTER_ONE] = first_in_row_q[q] ? head_length[q] : following_length[q];
+    assign candidate_start[q][AFTER_ONE] = first_in_row_q[q] ? following_written[3:0] : after_following_written;
+
+    // Step over two segments
+    assign candidate_row[q][AFTER_TWO] = second_in_row_q[q] ? head_row_q[q] : following_row_q[q];
+    assign candidate_position[q][AFTER_TWO] = second_in_row_q[q] ? head_position_q[q] + 4'd2 :
+                                              second_at_start_q[q] ? 4'd1 : 4'd2;
+    assign candidate_count[q][AFTER_TWO] = head_count_q[q] + 8'd2;
+    assign candidate_following[q][AFTER_TWO] = second_in_row_q[q] ? following_row_q[q] : following_next;
+    assign candidate_record[q][AFTER_TWO] = second_in_row_q[q] ? head_written : following_written;
+    assign candidate_length[q][AFTER_TWO] = second_in_row_q[q] ? head_length[q] : following_length[q];
+    assign candidate_start[q][AFTER_TWO] = second_in_row_q[q] ? following_written[3:0] : after_following_written;
+
+    // Return to the committed head, without its records
+    // Speculative reads follow all committed ones, so the committed head of a queue that rolls back has read every
+    // committed segment and has none readable in its first cycle. The lookup there is needed only from the next cycle
+    // on, when it is the head's own.
+    assign candidate_row[q][ROLLBACK] = rollback_row_q[q];
+    assign candidate_position[q][ROLLBACK] = rollback_position_q[q];
+    assign candidate_count[q][ROLLBACK] = rollback_count_q[q];
+    assign candidate_following[q][ROLLBACK] = rollback_following;
+    assign candidate_record[q][ROLLBACK] = '0;
+    assign candidate_length[q][ROLLBACK] = 4'd8;
+    assign candidate_start[q][ROLLBACK] = '0;
+
+    // Locate the first two segments from each place, and count what is readable and committed beyond it
+    for (genvar k = 0; k < 4; k++) begin : g_place
+      logic [3:0] second_position;
+      logic [7:0] readable_left;
+      logic [7:0] committed_left;
+      logic [7:0] step;
+
+      assign candidate[q][k].row = candidate_row[q][k];
+      assign candidate[q][k].position = candidate_position[q][k];
+      assign candidate[q][k].count = candidate_count[q][k];
+      assign candidate[q][k].following = candidate_following[q][k];
+
+      assign second_position = candidate_position[q][k] + 4'd1;
+      assign candidate[q][k].first_in_row = candidate_position[q][k] < candidate_length[q][k];
+      assign candidate[q][k].second_in_row = second_position < candidate_length[q][k];
+      assign candidate[q][k].second_at_start = second_position == candidate_length[q][k];
+      assign candidate[q][k].first_group = candidate[q][k].first_in_row ?
+                                           candidate_record[q][k][2*candidate_position[q][k][2:0] +: 2] :
+                                           candidate_start[q][k][1:0];
+      assign candidate[q][k].second_group = candidate[q][k].second_in_row ?
+                                            candidate_record[q][k][2*second_position[2:0] +: 2] :
+                                            candidate[q][k].second_at_start ? candidate_start[q][k][1:0] :
+                                            candidate_start[q][k][3:2];
+
+      // Compare the counts beyond the head with the step to this place, rather than subtract at every place
+      assign step = (k == ROLLBACK) ? 8'd0 : 8'(k);
+      assign readable_left = (k == ROLLBACK) ? readable_rollback[q] : readable_ahead[q];
+      assign committed_left = (k == ROLLBACK) ? committed_rollback[q] : committed_ahead[q];
+      assign candidate[q][k].first_exists = readable_left != step;
+      assign candidate[q][k].second_exists = (readable_left != step) && (readable_left != step + 8'd1);
+      assign candidate[q][k].first_committed = committed_left != step;
+      assign candidate[q][k].second_committed = (committed_left != step) && (committed_left != step + 8'd1);
+    end
+  end
+
+  // Count the segments beyond the head and the committed head in the next cycle
+  // A registered reject falls back to the committed count, and a slot allocated in cycle c-1 is readable from c+1.
+  // Both counts are subtracted before the decision, which then only selects.
+  assign reject_next = decide_valid & ~accept;
+  assign accept_next = decide_valid & accept;
+
+  for (genvar q = 0; q < 3; q++) begin : g_count_next
+    logic [7:0] speculative_ahead;
+    logic [7:0] committed_kept_ahead;
+    logic [7:0] speculative_rollback;
+    logic [7:0] committed_kept_rollback;
+
+    assign speculative_ahead = speculative_count[q] - head_count_q[q];
+    assign committed_kept_ahead = committed_count[q] - head_count_q[q];
+    assign speculative_rollback = speculative_count[q] - rollback_count_q[q];
+    assign committed_kept_rollback = committed_count[q] - rollback_count_q[q];
+    assign readable_ahead[q] = reject_next ? committed_kept_ahead : speculative_ahead;
+    assign committed_ahead[q] = accept_next ? speculative_ahead : committed_kept_ahead;
+    assign readable_rollback[q] = reject_next ? committed_kept_rollback : speculative_rollback;
+    assign committed_rollback[q] = accept_next ? speculative_rollback : committed_kept_rollback;
+  end
+
+  // Choose the place of each head for none, one or two reads, before the reads are known
+  // A rejected decision moves the head to the committed head, which follows only committed reads.
+  for (genvar q = 0; q < 3; q++) begin : g_pick
+    assign committed_pick[q][0] = 2'(HEAD);
+    assign committed_pick[q][1] = !first_speculative_q[q] ? 2'(AFTER_ONE) : 2'(HEAD);
+    assign committed_pick[q][2] = !second_speculative_q[q] ? 2'(AFTER_TWO) :
+                                  !first_speculative_q[q] ? 2'(AFTER_ONE) : 2'(HEAD);
+
+    for (genvar n = 0; n < 3; n++) begin : g_reads
+      assign head_pick[q][n] = !reject_next ? 2'(n) : hold_q[q] ? 2'(ROLLBACK) : committed_pick[q][n];
+      assign head_after[q][n] = candidate[q][head_pick[q][n]];
+      assign rollback_after[q][n] = candidate[q][committed_pick[q][n]];
+    end
+  end
+
+  // Select by the reads issued, last
+  for (genvar q = 0; q < 3; q++) begin : g_select
+    assign head_next[q] = (issue_first[q] && issue_second[q]) ? head_after[q][2] :
+                          issue_first[q] ? head_after[q][1] : head_after[q][0];
+    assign rollback_next[q] = (issue_first[q] && issue_second[q]) ? rollback_after[q][2] :
+                              issue_first[q] ? rollback_after[q][1] : rollback_after[q][0];
+  end
+
+  // Hold the committed head while speculative reads are outstanding, until the decision is registered
+  for (genvar q = 0; q < 3; q++) begin : g_hold
+    assign speculative_issue[q] = (issue_first[q] & first_speculative_q[q]) |
+                                  (issue_second[q] & second_speculative_q[q]);
+    assign hold_next[q] = (hold_q[q] | speculative_issue[q]) & ~accept & ~decide_valid;
+  end
+
+  // Heads, lookahead and round robin pointer
   always_ff @(posedge clk) begin
     if (reset) begin
       head_row_q <= first_row;
       head_position_q <= '0;
       head_count_q <= '0;
+      head_in_column_zero_q <= '1;
+      following_row_q <= first_following;
+      first_in_row_q <= '1;
+      second_in_row_q <= '1;
+      second_at_start_q <= '0;
+      first_group_q <= '0;
+      second_group_q <= '0;
+      first_exists_q <= '0;
+      second_exists_q <= '0;
+      first_speculative_q <= '1;
+      second_speculative_q <= '1;
+      committed_one_q <= '0;
+      committed_two_q <= '0;
       rollback_row_q <= first_row;
       rollback_position_q <= '0;
       rollback_count_q <= '0;
-      ahead_q <= '0;
+      hold_q <= '0;
+      accept_q <= 1'b0;
       round_robin_q <= 2'd0;
     end else begin
-      ahead_q <= hold | speculative_issue;
-      head_row_q <= head_row_next;
-      head_position_q <= head_position_next;
-      head_count_q <= head_count_next;
-      rollback_row_q <= rollback_row_next;
-      rollback_position_q <= rollback_position_next;
-      rollback_count_q <= rollback_count_next;
+      for (int q = 0; q < 3; q++) begin
+        head_row_q[q] <= head_next[q].row;
+        head_position_q[q] <= head_next[q].position;
+        head_count_q[q] <= head_next[q].count;
+        head_in_column_zero_q[q] <= ~head_next[q].count[0];
+        following_row_q[q] <= head_next[q].following;
+        first_in_row_q[q] <= head_next[q].first_in_row;
+        second_in_row_q[q] <= head_next[q].second_in_row;
+        second_at_start_q[q] <= head_next[q].second_at_start;
+        first_group_q[q] <= head_next[q].first_group;
+        second_group_q[q] <= head_next[q].second_group;
+        first_exists_q[q] <= head_next[q].first_exists;
+        second_exists_q[q] <= head_next[q].second_exists;
+        first_speculative_q[q] <= hold_next[q] | ~head_next[q].first_committed;
+        second_speculative_q[q] <= hold_next[q] | ~head_next[q].second_committed;
+        committed_one_q[q] <= ~hold_next[q] & head_next[q].first_committed;
+        committed_two_q[q] <= ~hold_next[q] & head_next[q].second_committed;
+        if (!hold_q[q]) begin
+          rollback_row_q[q] <= rollback_next[q].row;
+          rollback_position_q[q] <= rollback_next[q].position;
+          rollback_count_q[q] <= rollback_next[q].count;
+        end
+      end
+      hold_q <= hold_next;
+      accept_q <= accept;
       if (issue_any) begin
         round_robin_q <= (winner == 2'd2) ? 2'd0 : winner + 2'd1;
       end
     end
   end
 
-  // Output FIFO fill per port
+  // Count reads in flight and entries held per port, dropping speculative ones on a reject
   assign column_speculative_issue = column_read & column_speculative;
 
+  for (genvar p = 0; p < 2; p++) begin : g_fill
+    assign fill_current[p] = fill_q[p] - {2'd0, port_release[p]} - (reject_q ? speculative_fill_q[p] : 3'd0);
+    assign speculative_fill_current[p] = (accept_q | reject_q) ? 3'd0 : speculative_fill_q[p];
+    assign fill_next[p] = fill_current[p] + {2'd0, column_read[p]};
+    assign speculative_fill_next[p] = speculative_fill_current[p] + {2'd0, column_speculative_issue[p]};
+  end
+
+  // Find the room of the next cycle for both outcomes of its release
+  // The fill kept after a reject is formed before this cycle's reads are known, which then only select.
+  for (genvar p = 0; p < 2; p++) begin : g_room_next
+    logic [2:0] kept_grown;
+    logic       held;
+    logic       held_grown;
+    logic       released;
+    logic       released_grown;
+
+    assign fill_kept[p] = fill_current[p] - (reject_next ? speculative_fill_current[p] : 3'd0);
+    assign kept_grown = fill_kept[p] + 3'd1;
+    assign held = fill_kept[p] < 3'd5;
+    assign held_grown = kept_grown < 3'd5;
+    assign released = fill_kept[p] - 3'd1 < 3'd5;
+    assign released_grown = fill_kept[p] < 3'd5;
+    assign fill_grows[p] = column_read[p] & ~(column_speculative[p] & reject_next);
+    assign room_held_next[p] = fill_grows[p] ? held_grown : held;
+    assign room_released_next[p] = fill_grows[p] ? released_grown : released;
+  end
+
+  // Register the room of the next cycle for both outcomes of its release
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_q <= '0;
       speculative_fill_q <= '0;
+      room_held_q <= 2'b11;
+      room_released_q <= 2'b00;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        fill_q[p] <= fill_current[p] + {2'd0, column_read[p]};
-        speculative_fill_q[p] <= speculative_fill_current[p] + {2'd0, column_speculative_issue[p]};
-      end
+      fill_q <= fill_next;
+      speculative_fill_q <= speculative_fill_next;
+      room_held_q <= room_held_next;
+      room_released_q <= room_released_next;
     end
   end
 

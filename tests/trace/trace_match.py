@@ -4,6 +4,7 @@
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -47,11 +48,11 @@ endmodule
 """)
 
 
-def build(name, rtl_dir, design, harness):
+def build(name, rtl_dir, design, harness, bench_dir):
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     rtl = [str(Path(rtl_dir) / Path(f).name) for f in design["files"]]
-    bench = [str(ROOT / f) for f in design["bench"]["files"]]
+    bench = [str(bench_dir / f) for f in design["bench"]["files"]]
     models = [str(path) for path in sorted((ROOT / "models").glob("*.sv"))]
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--timescale", design["bench"].get("timescale", "1ns/1ps"), "-j", "4",
@@ -84,11 +85,17 @@ def main():
                              check=True, stdout=subprocess.PIPE).stdout
     subprocess.run(["tar", "-x", "-C", str(arch_dir)], input=archive, check=True)
 
+    # copy the bench once, so that both builds use the same bench even while it is edited
+    bench_dir = BUILD / "bench_src"
+    for name in design["bench"]["files"]:
+        (bench_dir / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(ROOT / name, bench_dir / name)
+
     # build both with the same harness
     harness = BUILD / "allium_rxd_trace.sv"
     write_harness(top_ports(current_dir / "allium_rxd.sv"), harness)
-    current_sim = build("current", current_dir, design, harness)
-    arch_sim = build("arch", arch_dir / "rtl", design, harness)
+    current_sim = build("current", current_dir, design, harness, bench_dir)
+    arch_sim = build("arch", arch_dir / "rtl", design, harness, bench_dir)
 
     # run every bench run on both and compare every port in every cycle
     failures = 0
