@@ -3,8 +3,10 @@ Allium-RXD interface
 
 Allium-RXD has one core clock domain (``clk``) and one link-timer domain
 (``tmr_clk``). Every output is driven by a register next to its pin, and
-every input except ``seg0_ready`` and ``seg1_ready`` goes straight into a
-register next to its pin. All buses are little-endian: bit 0 is the least
+every input except ``seg0_ready``, ``seg1_ready``, ``scan_en`` and
+``scan_mode`` goes straight into a register next to its pin. ``scan_en`` and
+``scan_mode`` are static test inputs without a pin register, and each holds
+its mode's value. All buses are little-endian: bit 0 is the least
 significant bit, and byte ``j`` of a bus is bits ``8j+7`` to ``8j``.
 
 Ports
@@ -20,8 +22,8 @@ Port           Dir   Width Function
 ``rst_n``      in    1     Core reset, active low, asynchronous assertion
 ``tmr_clk``    in    1     Link-timer reference, 156.25 MHz, north edge
 ``tmr_rst_n``  in    1     Timer reset, active low, asynchronous assertion
-``scan_en``    in    1     Scan shift enable
-``scan_mode``  in    1     Scan mode (reset synchronizers bypassed)
+``scan_en``    in    1     Scan shift enable, static, 0 in mode ``func``
+``scan_mode``  in    1     Scan mode, static, 0 in mode ``func``. Bypasses the reset synchronizers
 ``scan_in``    in    16    Scan chain inputs, chain 15 is the timer domain
 ``scan_out``   out   16    Scan chain outputs
 ============== ===== ===== ===================================================
@@ -94,6 +96,7 @@ The lanes have no backpressure. A lane word is taken in every cycle in which
 its ``laneN_valid`` is 1, and ``laneN_marker`` is 1 on each lane's word of
 beat 0 of a flit. The four lanes must show the same valid pattern, each
 delayed by at most ``DESKEW_DEPTH`` cycles against the others.
+``DESKEW_DEPTH`` is 1, so the lanes may be skewed by one cycle at most.
 
 A flit is 640 bytes in five beats, and each beat is one word from each lane.
 A beat is 1024 bits and a segment 512 bits.
@@ -190,14 +193,24 @@ never stalled.
      - A replay request, first or repeated. ``sb_replay_seq`` is ``E``, the
        sequence number from which the partner resends
    * - ``sb_credit_req``, ``sb_credit_rsp``, ``sb_credit_wdata``
-     - Credits returned in this cycle, 0 to 2 per class
+     - Credits returned in this cycle, 0 to 2 per class, for the segments
+       that left three cycles earlier
    * - ``sb_credit_cfg``
      - One configuration credit, in the cycle of its configuration reply
    * - ``sb_cfg_*``
      - A configuration reply
 
 When replay requests are sent, and when they are repeated, is given in the
-specification, section "Link rules".
+specification, section "Link rules". The link rules hold only when the
+partner and the software that writes CONTROL keep two rules:
+
+- The partner never has more than 448 flits sent and not yet acknowledged,
+  so that a flit ahead of the expected sequence number never falls in the
+  duplicate window of 64.
+- REPLAY_RETRY is at least 1, and REPLAY_RETRY x 1.024 us is longer than the
+  round trip from a replay request on the sideband to the decision of the
+  first resent flit. A shorter interval lets a repeated request cross the
+  resend, and the base revision can then lose full rate for good.
 
 Credits
 -------
@@ -207,12 +220,13 @@ section "Receive buffer and credits". The transmit side holds that many
 after a core reset, and spends one for each valid segment of the class that
 it sends in a new flit. A resent flit spends none.
 
-A request, response or write-data credit is returned on ``sb_credit_*`` two
-cycles after its segment leaves on a segment port. A configuration credit is
-returned with the reply to its configuration segment. The block does not
-announce its credits after a reset, and a core reset drops every segment that
-it holds, so the transmit side must restart its counts whenever the block's
-core is reset.
+A request, response or write-data credit is visible on ``sb_credit_*`` in
+cycle ``c+3``, where ``c`` is the cycle at whose ending edge its segment's
+``segP_valid`` and ``segP_ready`` were both 1. A configuration credit is
+returned on ``sb_credit_cfg`` in the cycle of the reply to its configuration
+segment. The block does not announce its credits after a reset, and a core
+reset drops every segment that it holds, so the transmit side must restart
+its counts whenever the block's core is reset.
 
 Configuration
 -------------
@@ -232,6 +246,10 @@ Others                   Ignored
 Every configuration segment of an accepted flit gives one reply on the
 sideband, and a rejected flit's configuration segments give none. The
 accesses take effect in order, one per cycle, after their flit is accepted.
+Each reply is on ``sb_cfg_*`` two cycles after its access takes effect. The
+first reply of a flit whose last beat is on the lane ports in cycle 0 comes
+in cycle 6 at the earliest, one cycle after its ack. The cycles at which the
+counters change are given in the specification, section "Configuration".
 The reply's ``sb_cfg_write`` and ``sb_cfg_addr`` repeat the request, and
 ``sb_cfg_data`` is the register's value after the access.
 
@@ -257,7 +275,8 @@ it.
      - CONTROL
      - Read and write
      - 0x00000003
-     - Bits 7:0 REPLAY_RETRY, the retry interval and holdoff ``N`` in ticks
+     - Bits 7:0 REPLAY_RETRY, the retry interval and holdoff ``N`` in ticks,
+       at least 1 (section "Sideband")
    * - 0x02
      - SCRATCH
      - Read and write
@@ -298,7 +317,8 @@ it.
      - ALIGNMENT_LOSSES
      - Counter, 16 bits
      - 0x00000000
-     - Lane alignment losses
+     - Lane alignment losses while aligned. A deskew FIFO overflow while
+       hunting is not counted
    * - 0x0A
      - FRAMING_ERRORS
      - Counter, 16 bits
@@ -437,6 +457,10 @@ Where requests meet
        decision's ack
    * - A repeated replay request and a rejection in one cycle
      - One request is sent
+   * - A sequence error inside the holdoff, with no episode open
+     - No request is sent, and the episode opens. The request follows when
+       the retry interval since the last request ends, unless a flit is
+       accepted first
    * - A repeated replay request and an accept in one cycle
      - The accept ends the episode. Only the ack is sent
    * - A repeated replay request and a duplicate in one cycle, revision B

@@ -25,10 +25,11 @@ Data flow
 A beat of 128 bytes leaves the deskew stage in each cycle in which all four
 lanes have a word. The CRC unit, the flit checker and the parser work on that
 beat in parallel. The allocator places the beat's two segments in the bank
-groups in the same cycle, speculatively. In the cycle after the flit's last
-beat, the flit checker's decision either commits or rolls back everything
-that the flit wrote. The reader then moves committed segments from the bank
-groups to the output FIFOs of the two segment ports.
+groups in the same cycle, speculatively, and the SRAM write follows at the
+third clock edge. The reader may read a segment as soon as it is written, but a
+segment never leaves a port before its flit is accepted. In the cycle after
+the flit's last beat, the flit checker's decision either commits everything
+that the flit wrote and read, or rolls it back.
 
 .. list-table::
    :header-rows: 1
@@ -50,26 +51,27 @@ groups to the output FIFOs of the two segment ports.
      - ``rxd_parser``
      - Segment classes, configuration staging
    * - Bank allocator
-     - ``rxd_bank_alloc``
-     - Open rows, used masks, row records, commit and rollback
+     - ``rxd_bank_alloc``, ``rxd_alloc_candidate``
+     - Open rows, used masks, row records, allocation-result registers,
+       commit and rollback
    * - Write crossbar
      - ``rxd_write_xbar``
-     - Segment registers, group addresses and enables
+     - Segment registers, group writes
    * - Bank group
      - ``rxd_bank_group``
      - Two macros through ``rxd_sram_64x256``, tag store
    * - Reader
      - ``rxd_reader``
-     - Read scheduling, committed heads, credit return
+     - Read scheduling, heads, rollback of speculative reads
    * - Read crossbar
      - ``rxd_read_xbar``
-     - Column read buses, output FIFOs, port registers
+     - Column read buses, output FIFOs, port registers, credit return
    * - Registers
      - ``rxd_regs``
      - Register file, configuration execution, replies
    * - Sideband
      - ``rxd_sideband``
-     - North-edge output registers, replay retry timer
+     - North-edge output registers
    * - Timer
      - ``rxd_timer``
      - Prescaler and tick toggle on ``tmr_clk``
@@ -80,6 +82,9 @@ groups to the output FIFOs of the two segment ports.
 The top module is ``allium_rxd``. The bank groups are the instances
 ``g_group[0..7].u_bank_group``. Each holds ``u_sram_lo`` and ``u_sram_hi``,
 and each of these wraps one ``fakeram7_64x256`` macro as ``u_macro``.
+``rxd_alloc_candidate`` computes one beat's allocation without a clock, and
+``rxd_bank_alloc`` holds two instances of it, ``u_continue`` and
+``u_restart``.
 
 Flit and segment format
 -----------------------
@@ -110,8 +115,10 @@ Pipeline
 Cycle 0 is the cycle in which the last beat of flit N is on the lane ports
 of the latest lane. Edge ``k`` is the rising clock edge that ends cycle
 ``k-1`` and starts cycle ``k``. A segment leaves in cycle ``c`` when it is
-transferred at the edge that ends cycle ``c``. The table follows flit N and
-a flit N+1 that arrives back to back.
+transferred at the edge that ends cycle ``c``. The decision cycle of a flit
+is called ``D``, and it is cycle 3 for flit N. The table follows flit N, an
+accepted flit whose beats arrive back to back, and a flit N+1 that follows
+it back to back.
 
 .. list-table::
    :header-rows: 1
@@ -132,35 +139,53 @@ a flit N+1 that arrives back to back.
        accumulated and compared with 0
      - In the lane registers, popped
    * - 3
-     - Check registers loaded (stage C). Decision cycle (stage D). The
-       reader issues the flit's first reads
+     - Check registers loaded (stage C). Decision cycle (stage D).
+       Allocation results of segments 8 and 9 registered
      - In the aligned register. Sequence number compared and segments 0 and
-       1 allocated, both for each outcome
+       1 allocated for both outcomes, and ``accept`` selects one
    * - 4
-     - Decision registered. Tails committed or rolled back, ``E`` updated,
-       ack or replay request registered. Segments 8 and 9 written at edge
-       4. A rejected flit's reads are killed
-     - Write addresses of segments 0 and 1 loaded in all eight groups
+     - Decision registered. Tails committed, ``E`` updated, ack registered.
+       The speculative bits of the flit's reads clear. Segments 8 and 9
+       readable
+     - Allocation results of segments 0 and 1 registered
    * - 5
-     - Ack or replay request in the sideband output registers
-     - Segments 0 and 1 written at edge 5
+     - Ack in the sideband output registers. Segments 8 and 9 written at
+       edge 5. First segments on the ports
+     - Group registers of segments 0 and 1 loaded
    * - 6
-     - First segments on both ports
-     -
-   * - 11
+     - Earliest configuration reply
+     - Segments 0 and 1 written at edge 6
+   * - 10
      - Last segment leaves when six are on one port
      -
 
-Every beat follows the same write path. A beat at the A stage in cycle
-``c`` has its segment registers and the group address and enable registers
-loaded at edge ``c+1``, and the SRAM write happens at edge ``c+2``.
+When flit N is rejected, cycle 4 instead rolls back the tails, drops the
+flit's speculative reads and FIFO entries and returns the reader's heads,
+and a replay request, when one is due, is in the sideband output registers
+in cycle 5.
+
+Every beat follows the same write path. The allocator places a beat at the
+A stage in cycle ``c``. The central allocation-result registers and the
+first segment registers are loaded at edge ``c+1``. At edge ``c+2`` each
+group loads its address, write enable and A/B select from the allocation
+results, and the segments move to a second pair of central segment registers
+beside the write bus. The SRAM write happens at edge ``c+3``. Each group
+selects segment A or B in front of its macro pins with its registered
+select. Keeping the second segment stage central gives the same cycle budget
+and the same write bus over the field as a data register in each group, with
+3,072 fewer flip-flops.
+
+The allocation-result register of the next flit's beat 0 is the write
+address of its first segment. It is loaded at edge 4, one cycle after the
+check registers, as the requirements state.
 
 The read path has four stages. The reader issues a read in cycle ``c``. The
 group's read address register is loaded at edge ``c+1``, the SRAM reads at
 edge ``c+2``, and the data passes the column's OR chain into an output FIFO
-entry at edge ``c+3``. The segment is on its port in cycle ``c+3`` at the
-earliest. A read issued in cycle ``c`` may read a slot that an allocation in
-cycle ``c-1`` or earlier wrote.
+entry at edge ``c+3``. A committed segment is on its port in cycle ``c+3``
+at the earliest. A read issued in cycle ``c`` may read a slot allocated in
+cycle ``c-2`` or earlier, because that slot is written at edge ``c+1`` at
+the latest.
 
 Deskew
 ------
@@ -171,7 +196,18 @@ forced to 0 during core reset. A lane's head is the oldest word of its FIFO,
 or the lane register's word when the FIFO is empty. A lane register word
 that is not popped in its cycle is pushed into the FIFO. Lane skew of up to
 ``DESKEW_DEPTH`` cycles is absorbed, provided the lanes' valid patterns are
-identical apart from the skew. ``DESKEW_DEPTH`` may be 1 to 4.
+identical apart from the skew.
+
+``DESKEW_DEPTH`` is 1 in this design, so one cycle of lane skew is absorbed.
+The RTL accepts 1 to 4. Depth 1 was chosen at the first synthesis because it
+comes nearest the planned size (section "Size at first synthesis"). At depth
+3 or 4 the HUNT rule below can lock the lanes one flit apart when flits
+arrive back to back. A lane that waits 5 cycles less its skew for the next
+flit's marker does not overflow a FIFO of that depth, the markers then
+agree, no alignment loss is seen, and every flit fails its CRC. This is a
+known limitation of depths 3 and 4, which are not used. Depths 1 and 2
+cannot lock wrongly while flits are at least five cycles apart and the skew
+is within the depth.
 
 The deskew stage is in HUNT after reset and after an alignment loss, and
 ALIGNED otherwise.
@@ -189,13 +225,17 @@ ALIGNED otherwise.
    * - HUNT
      - All four heads have markers
      - All four pop as beat 0 of a flit, and the state becomes ALIGNED
+   * - HUNT
+     - A push into a full FIFO
+     - Every FIFO and lane register is flushed and the state stays HUNT.
+       This is not counted
    * - ALIGNED
      - All four lanes have a head, and their markers are equal
      - All four pop as one beat
    * - ALIGNED
      - All four lanes have a head, and their markers differ
      - Alignment loss, and the popped words are discarded
-   * - Either
+   * - ALIGNED
      - A push into a full FIFO
      - Alignment loss
 
@@ -227,13 +267,14 @@ beat expected is beat 0. Each popped beat is checked against it.
      - Framing error. FRAMING_ERRORS is incremented, the flit in progress
        is aborted, and this beat is beat 0 of a new flit
 
-An abort detected in pop cycle ``P`` is registered at edge ``P+1`` directly
-into the check registers, without passing the A stage. The aborted flit's
-decision cycle is therefore ``P+1``, the same cycle in which a new beat 0
-from the same pop stands at the A stage. This keeps two rules that the
-decision logic relies on. At most one flit is decided per cycle, and a beat 0
-at the A stage is always in or after the decision cycle of the flit before
-it.
+An event seen in pop cycle ``P`` changes ALIGNMENT_LOSSES or FRAMING_ERRORS
+at edge ``P+1``. An abort detected in pop cycle ``P`` is registered at edge
+``P+1`` directly into the check registers, without passing the A stage. The
+aborted flit's decision cycle is therefore ``P+1``, the same cycle in which
+a new beat 0 from the same pop stands at the A stage. This keeps two rules
+that the decision logic relies on. At most one flit is decided per cycle,
+and a beat 0 at the A stage is always in or after the decision cycle of the
+flit before it.
 
 Flit checker and the decision cycle
 -----------------------------------
@@ -244,36 +285,42 @@ modulo 512. The compare uses ``E_eff``, which is ``E`` outside a decision
 cycle. In a decision cycle the unit compares against ``E+1`` and ``E`` in
 parallel, and the decision selects one. Two results are kept. ``seq_match``
 is ``seq == E_eff``, and ``dup_window`` holds when ``(E_eff - seq) mod 512``
-lies in 1 to 64.
+lies in 1 to 64. The base RTL has no ``dup_window`` logic, which revision B
+adds.
 
 Only a flit whose beat 0 has ``seq_match`` is written. Its write enable goes
 to the allocator, the write crossbar and the configuration staging. For beat
 0 it is ``seq_match``, and for beats 1 to 4 it is a registered flag that an
 overflow clears for the rest of the flit.
 
-The check registers are loaded at edge 3 with ``crc_ok``, the header error,
-``seq_match``, ``dup_window``, the overflow and abort flags, and the flit's
-sequence number, acknowledgment number and ``ack_valid``. In the decision
-cycle the flit is accepted when ::
+The check registers are loaded at edge ``D`` with ``crc_ok``, the header
+error, ``seq_match``, the overflow and abort flags, and the flit's sequence
+number, acknowledgment number and ``ack_valid``. In the decision cycle the
+flit is accepted when ::
 
     accept = ~abort & crc_ok & ~header_error & seq_match & ~overflow
 
+``accept`` is precomputed into a flip-flop at the check-register edge and is
+0 in every cycle that is not a decision cycle.
+
 The decision path runs from the check registers through ``accept`` to the
-three queue tails, ``E``, the beat-0 compare select, and the address and
-enable registers of all eight bank groups. Both outcomes are prepared from
-registers before ``accept`` is known. The continue candidate starts from the
-speculative allocator state and checks the next flit against ``E+1``. The
-restart candidate starts from the committed state and checks it against
-``E``. The decision only selects. The check registers may be duplicated
-beside the bank groups so that each copy of ``accept`` is computed locally,
-and every copy must be cycle-identical. This path, the CRC trees and the
-write distribution over the macro field are the block's known timing risks.
+three queue tails, ``E``, the beat-0 compare select, and the allocator's
+central allocation-result registers. Both outcomes are prepared from
+registers before ``accept`` is known. The continue candidate (``u_continue``)
+starts from the speculative allocator state and checks the next flit against
+``E+1``. The restart candidate (``u_restart``) starts from the committed
+state and checks it against ``E``. The decision only selects. The fan-out to
+the address and enable registers of the eight bank groups comes one stage
+later, from the allocation-result registers. The accept flip-flop may be
+replicated by the flow, and every copy must be cycle-identical. This path,
+the CRC trees and the write distribution over the macro field are the
+block's known timing risks.
 
 A rejected flit has one reason, the first that applies in this order: abort,
 CRC error, header error, sequence error, overflow. An abort has already been
 counted as an alignment loss or a framing error, and each other reason has a
-counter of its own. The counters of accepts and of these reasons count a
-decision at the edge that registers it, edge 4 for flit N. A line error is an abort, a CRC error, a header error or an
+counter of its own. ACCEPTED and the counters of these reasons change at
+edge ``D+1``. A line error is an abort, a CRC error, a header error or an
 overflow.
 
 Receive buffer and credits
@@ -330,11 +377,12 @@ holds at least six unread segments and the head row at least one, that is
 overflows.
 
 Each bank group also holds a tag store of 64 x 13 flip-flops, one entry per
-slot, 6,656 in the block. An entry keeps the sequence number of the flit that
-carried the segment and the segment's index in that flit. It is written with
-its slot and read with it. The queue and the per-queue count in the segment
-tag come from the reader's state. The macros hold exactly the 512 segment
-bits, so the tag fields need storage of their own.
+slot, 832 per group and 6,656 in the block. An entry keeps the sequence
+number of the flit that carried the segment and the segment's index in that
+flit. It is written with its slot and read with it. The queue and the
+per-queue count in the segment tag come from the reader's state. The macros
+hold exactly the 512 segment bits, so the tag fields need storage of their
+own.
 
 Allocator
 ---------
@@ -347,7 +395,8 @@ committed copy, which an accept updates. A row record keeps a 4-bit length
 and, for each of the row's eight positions, the 2-bit group within its column
 that the position went to. The length reads 8 while the row is open. It is
 written with the true count, 6 to 8, when the row closes, and rewritten to 8
-when a row opens or a rollback reopens it.
+when a row opens or a rollback reopens it. Row records and lengths are
+written from the allocation-result registers at edge ``c+2``.
 
 A beat's segments are A (even) and B (odd). Invalid segments are skipped and
 configuration segments go to the staging, so neither takes a slot or a
@@ -383,30 +432,33 @@ A and B of the same queue are always due in different columns. A segment
 whose free set is empty closes its queue's row as full, and the queue opens
 its next row with every group free before the table is applied.
 
-A row may open only once the reader has left it, that is, when it is not the
-reader's head row of that queue, as corrected for a rollback in the same
-cycle. Otherwise the allocator reports an overflow to the flit checker. The
-write is suppressed, the flit is rejected as an overflow, and none of its
-later segments is written. A write therefore never touches a committed slot
-or a row that is not fully read. Configuration segments beyond the free
-staging entries are an overflow of the same kind.
+Opening a row is an overflow when that row is the reader's committed head row
+of the queue. A head that rests at the end of the previous row does not
+block it (section "Reader and output FIFOs"). The allocator then reports an
+overflow to the flit checker, the whole beat is suppressed, the flit is
+rejected as an overflow, and none of its later segments is written. A write
+therefore never touches a committed slot or a row that is not fully read.
+Configuration segments beyond the free staging entries are an overflow of
+the same kind.
 
-In the decision cycle the allocator computes two candidates for the beat 0
-at the A stage, continue and restart, with the same logic, and ``accept``
-selects one. On accept the committed state takes the speculative state. On
-reject the speculative state takes the committed state, and when a beat 0 is
-written in that cycle the selected candidate's updates apply on top.
+In the decision cycle both candidates are computed for the beat 0 at the A
+stage, and ``accept`` selects one. On accept the committed state takes the
+speculative state. On reject the speculative state takes the committed state,
+and when a beat 0 is written in that cycle the selected candidate's updates
+apply on top.
 
-The write crossbar loads the segment registers of A and B, 512 bits each
-with their tag fields, at edge ``c+1``, together with each group's write
-enable, row address and A/B select. Each group writes at most one segment per
-cycle, and a write always wins its group.
+Each group writes at most one segment per cycle, and a write always wins its
+group.
 
 Reader and output FIFOs
 -----------------------
 
-The reader keeps a head per queue, with its row, position and count. It
-issues at most one read per column per cycle.
+The reader keeps a head per queue, with its row, position and count, and a
+copy of the head as it stood after the last committed read. For each queue
+it also registers a view of the next two segments, with their rows, groups,
+and whether each exists and is committed, one cycle ahead, so that the
+arbitration works from registers. It issues at most one read per column per
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -415,31 +467,49 @@ issues at most one read per column per cycle.
    * - Rule
      - Behaviour
    * - Readable
-     - Segment ``k`` is readable when ``k`` is below the committed count. In
-       a decision cycle only, it is also readable when ``k`` is below the
-       deciding flit's speculative count
+     - Segment ``k`` is readable when ``k`` is below the readable count. For
+       the flit being written this is its speculative count, as it stood one
+       cycle earlier. Otherwise, and in the cycle after a reject, it is the
+       committed count
    * - Order
      - Segment ``k+1`` of a queue is issued in the same cycle as ``k``, in
        the other column, or later. It is never issued earlier
-   * - Write in the same cycle
-     - Outside a decision cycle, a read waits when its group is in the
-       cycle's write set
-   * - Decision cycle, older flits
-     - A read waits when its group is in the continue or the restart set
-   * - Decision cycle, deciding flit
-     - A read waits when its group is in the continue set. A read whose group
-       is in the restart set goes ahead. If the flit is rejected, the restart
-       write takes the group and the read is dropped with the flit
+   * - Write in the same SRAM cycle
+     - A read waits when its group is written at the edge at which it reads.
+       The reader takes these groups from the allocation-result registers,
+       which hold writes that are already decided
+   * - Speculative read
+     - A read of a segment that is not committed carries a speculative bit.
+       It waits while any queue has a committed unread segment due on that
+       column
+   * - One flit at a time
+     - Only one flit is speculative in the reader. The next flit's reads
+       start once the previous decision is registered
    * - Output FIFO room
      - A read for port ``p`` is issued only while the reads in flight plus
-       the entries held are fewer than the output FIFO's entries
+       the entries held, speculative ones included, are fewer than the
+       output FIFO's entries
    * - Arbitration
      - Round robin over the queues. The first eligible queue takes its
        head's column and, if it can, ``k+1`` in the other column. A column
        left free goes to the next eligible queue whose head is due there
-   * - Rollback
-     - A rejected flit's reads are killed in the cycle after the decision,
-       and the heads roll back
+   * - Accept
+     - When the decision is registered, in cycle ``D+1``, every speculative
+       bit in the reader and the output FIFOs clears
+   * - Reject
+     - In cycle ``D+1`` every speculative read in flight and every
+       speculative FIFO entry is dropped, and each queue's head returns to
+       its committed count
+   * - End of a row
+     - A head may rest at position equal to its row's length, which means
+       that it continues in the next row. A read finds its segment's row from
+       the row length at the time of the read
+
+A speculative entry is never loaded into a port's output register, so
+``segP_valid`` is never 1 for a segment of an undecided or rejected flit.
+Because a speculative read waits for every committed segment due on its
+column, speculative entries are always the youngest of their port, and a
+reject drops them by moving the FIFO's tail back over them.
 
 Because each queue's reads are issued in order across both columns, the
 segments enter the two ports in an order that is consistent with one single
@@ -447,17 +517,17 @@ order in which each queue's segments are in count order. A switch core that
 merges a queue's two ports by alternation can therefore never wait for a
 segment that is queued behind one that it holds back.
 
-Each port's output FIFO counts its output register as one of its entries. An
-entry is freed by the registered handshake, one cycle after the transfer.
-``segP_ready`` drives only the output register's load and the ready register,
-to keep its fan-out small. A read reaches a port three cycles after its issue
-at the earliest, so the killed reads of a rejected flit are still in flight
-when they are killed, and they never reach an output register.
+Each port's output FIFO has five entries, counting its output register as
+one of them. An entry is freed by the registered handshake, one cycle after
+the transfer. ``segP_ready`` drives only the output register's clock-gate
+enable, its valid flip-flop and the ready register, to keep its fan-out
+small.
 
-A segment that leaves returns one credit of its queue. The reader registers
-the per-class counts one cycle after the handshake, and the sideband
-registers them again at the north edge. A configuration credit returns with
-its configuration reply.
+A segment that leaves returns one credit of its queue. The read crossbar
+registers the per-class counts of the segments that left at the last edge,
+and the sideband registers them again at the north edge. A credit is
+therefore visible on ``sb_credit_*`` in cycle ``c+3`` when its segment left
+in cycle ``c``. A configuration credit returns with its configuration reply.
 
 Link rules
 ----------
@@ -469,11 +539,12 @@ overflow error is accepted. It is acked with its sequence number on
 ``sb_peer_ack``. Every other flit is rejected and rolled back.
 
 Replay requests follow the same rules in both revisions. The flit checker
-keeps ``episode_open``, which is set when a request was sent and no flit has
-been accepted since, and ``retry_count``, the tick edges since the last
-request, which saturates. ``N`` is CONTROL.REPLAY_RETRY. After a core reset
-no episode is open and ``retry_count`` starts saturated, as if the last
-request lay far back.
+keeps ``episode_open``, which is set from the first request or held-off
+rejection until a flit is accepted, and ``retry_count``, the tick edges
+since the last request, which saturates. ``N`` is CONTROL.REPLAY_RETRY, and
+the holdoff has passed when at least ``N+1`` tick edges have passed since the
+last request. After a core reset no episode is open and ``retry_count``
+starts saturated, so the holdoff counts as passed.
 
 .. list-table::
    :header-rows: 1
@@ -488,31 +559,50 @@ request lay far back.
    * - Rejected with a line error
      - Request for ``E`` if no episode is open
      - Same
-   * - Rejected with a sequence error
-     - Request for ``E`` if no episode is open and at least ``N+1`` tick
-       edges have passed since the last request
+   * - Rejected with a sequence error, holdoff passed
+     - Request for ``E`` if no episode is open
+     - Same
+   * - Rejected with a sequence error, holdoff not passed
+     - If no episode is open, the episode opens without a request, and
+       ``retry_count`` runs on
      - Same
    * - Duplicate, that is, no abort, a good CRC, no header error and
        ``dup_window``
      - Treated as a sequence error
      - No request. Immediate ack of ``E-1``. DUPLICATES is incremented and
        SEQUENCE_ERRORS is not
-   * - Episode open and ``N+1`` tick edges since the last request
-     - Request for ``E`` repeated as a one-cycle pulse
+   * - Episode open and the holdoff passed
+     - Request for ``E`` as a one-cycle pulse
      - Same
 
 Each request sent, a repeated one included, opens the episode, restarts
-``retry_count`` and increments REPLAY_REQUESTS. Only the first rejected flit
-of an episode sends a request, so the partner rewinds once per episode.
+``retry_count`` and increments REPLAY_REQUESTS. At most one rejected flit of
+an episode sends a request, so the partner rewinds once per episode.
 
-The wait of ``N+1`` tick edges before a sequence-only rejection may send a
-request is the holdoff. A partner that acts on an old request after the
-episode has ended resends flits that were already accepted. In the base
-revision they are sequence errors, and without the holdoff each would send a
-request that rewinds the partner again.
+The holdoff protects the base revision from a partner that acts on an old
+request after the episode has ended. The partner then resends flits that
+were already accepted, which are sequence errors, and without the holdoff
+each would send a request that rewinds the partner again.
 
-The retry interval and the holdoff are counted in ``N+1`` tick edges, so
-neither is ever shorter than ``N`` tick periods of 1.024 us.
+A sequence error inside the holdoff opens the episode without a request, so
+that the retry sends the request once the holdoff has passed, unless a flit
+is accepted first. The link model showed why this is needed. A flit lost
+whole inside the holdoff, by a framing drop or an alignment loss between
+flits, makes every following flit a sequence error. Without an open episode
+no retry comes, the partner fills its replay buffer and stops, and the link
+stays stopped for good.
+
+The retry interval is counted in ``N+1`` tick edges, so it is never shorter
+than ``N`` tick periods of 1.024 us. ``N`` must be at least 1, and
+``N x 1.024 us`` must exceed the round trip from a request to the decision
+of the resent flit. With a shorter interval a retried request crosses the
+resend, the partner acts on it after the episode has ended, and the link
+model showed that the base revision then never returns to full rate, because
+the holdoff and the retry count the same tick edges. The reset value of 3
+gives 3.072 us. The partner's window of unacknowledged flits must not exceed
+448 flits (512 less the duplicate window of 64), so that a flit ahead of
+``E`` never falls in the duplicate window. The interface document gives both
+rules to the partner and to the software that writes CONTROL.
 
 A decision gives at most one of an ack and a replay request, and the
 duplicate ack of revision B counts as its ack. A repeated request that falls
@@ -522,27 +612,52 @@ the episode, and no request is sent.
 Revision B counts a flit as a duplicate only with a good CRC and no header
 error. A duplicate never has ``seq_match``, so it is never written and
 cannot overflow. The base RTL keeps the reject branch of the decision in one
-small, clearly named block of logic, and the ECO rewrites only that block.
+small, clearly named block of logic (``reject_branch`` in
+``rxd_flit_check``), and the ECO rewrites only that block.
 
 Configuration
 -------------
 
 A written flit's configuration segments are staged in order in four entries
 of operation, address and data. They commit with the flit and are discarded
-on reject. Committed entries execute in order, one per cycle, starting in
-the cycle after the decision is registered. Each gives one reply on
-``sb_cfg_*`` in the following cycle, and returns one configuration credit
-with it. A flit carries at most four configuration segments, and the next
-flit that reaches its last beat is decided at least five cycles later, so the
-flit's configuration is complete by then. Only an abort can be decided in
-between. An access reads a register as it stands at the start of its cycle.
+on reject. The free entries are counted from the staging head as it stood
+before the cycle's execution, so in a cycle in which an entry executes, the
+staging takes one segment fewer than it will hold afterwards. A beat with
+more configuration segments than free entries stages none of them and is an
+overflow.
+
+The committed entries of a flit decided in cycle ``D`` execute in order, one
+per cycle, from cycle ``D+1`` at the earliest. An entry that executes in
+cycle ``x`` has its reply registered in ``rxd_regs`` at edge ``x+1``, and the
+reply is on ``sb_cfg_*`` in cycle ``x+2``, with its configuration credit on
+``sb_credit_cfg`` in the same cycle. The first reply of flit N is therefore
+in cycle 6 at the earliest. A flit carries at most four configuration
+segments, and the next flit that reaches its last beat is decided at least
+five cycles later, so the flit's accesses have taken effect by then. Only an
+abort can be decided in between. An access reads a register as it stands at
+the start of its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Counter
+     - Changes at
+   * - ACCEPTED, CRC_ERRORS, HEADER_ERRORS, SEQUENCE_ERRORS, OVERFLOWS
+     - Edge ``D+1`` of the flit's decision
+   * - ALIGNMENT_LOSSES, FRAMING_ERRORS
+     - Edge ``P+1`` of the pop cycle in which the event is seen
+   * - REPLAY_REQUESTS
+     - The edge after the cycle in which the request is decided
+
+An access that executes in cycle ``D+1`` therefore sees its own flit counted.
 The register map and the access rules are in the interface document.
 
 Sizes and margins
 -----------------
 
-The figures below are derived from the pipeline and the rules above. None of
-them has been measured yet.
+The figures below are derived from the pipeline and the rules above. The
+results measured on them are in section "Verification".
 
 .. list-table::
    :header-rows: 1
@@ -572,10 +687,10 @@ them has been measured yet.
      - Decision registered at edge 4, sideband register at edge 5
      - Cycle 5
      - 8 cycles
-   * - Segment latency
-     - First reads in cycle 3, on the ports in cycle 6, six segments on one
-       port
-     - Cycle 11
+   * - Segment latency, isolated flit
+     - Speculative reads fill the FIFO, first segment leaves in cycle 5,
+       six segments on one port
+     - Cycle 10
      - 11 cycles
 
 Two reads per cycle give the sustained workload a margin of 28%, which must
@@ -592,13 +707,19 @@ The ack is visible three cycles inside its bound.
 
 A flit puts at most six segments on one port. A queue with an odd count puts
 one extra segment on one port, and ten segments over three queues have at
-most two odd counts. The flit's segments become readable in the decision
-cycle, and six segments on one port leave in cycles 6 to 11, which meets the
-bound with no cycle to spare. Five leave by cycle 10. The derivation assumes
-that no read of the flit waits for a write, which holds for an isolated
-flit. When a second flit follows back to back, its writes in cycles 3 to 7
-can meet the first flit's reads. The latency run measures such pairs against
-the same bound.
+most two odd counts. An isolated flit's segments are read speculatively as
+they are written, so before its decision a port's five entries hold or await
+its first five segments there. The decision is registered at edge 4, the
+first of them is loaded into the output register at edge 5 and leaves in
+cycle 5, and the next four leave in cycles 6 to 9. The first entry is free
+again in cycle 6, the sixth read is issued then, and its segment leaves in
+cycle 10.
+
+When a second flit follows back to back, its reads start only once the first
+flit's decision is registered, and both flits share each port's five
+entries. On back-to-back pairs chosen to put the most segments on one port,
+the latency run measured a worst segment latency of 14 cycles against the
+bound of 11. This miss is open, and deeper output FIFOs are under study.
 
 Clocks, resets and modes
 ------------------------
@@ -687,6 +808,10 @@ in either order of release.
 
 The design has full scan in 16 chains, with ``scan_in[15:0]``,
 ``scan_out[15:0]``, ``scan_en`` and ``scan_mode`` declared in the RTL.
+``scan_en`` and ``scan_mode`` are static test inputs that hold the value of
+their mode, so they have no register at their pins. ``scan_en`` drives the
+test enable of every clock gate and the scan enable of every scan
+flip-flop.
 ``scan_out`` is tied to 0 in the RTL and the flow stitches the chains.
 Chain 15 holds the timer domain, and chains 0 to 14 hold the core, balanced,
 so that no chain mixes clocks. No chain ends on the first stage of a
@@ -700,8 +825,11 @@ FIFOs.
 Port timing
 -----------
 
-Every port has a register next to its pin, and the budgets count from the
-mean clock arrival at those registers. Setup uncertainty is 30 ps and hold
+Every port has a register next to its pin, except ``scan_en`` and
+``scan_mode``, which are static test inputs. ``segP_ready`` drives only the
+output register's clock-gate enable, its valid flip-flop and the ready
+register, all next to the pins. The budgets count from the mean clock
+arrival at the port registers. Setup uncertainty is 30 ps and hold
 uncertainty 10 ps, and hold is checked at the FF corner as well as at SS.
 
 .. list-table::
@@ -741,11 +869,13 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times taller than wide at 52% utilization,
-counting cells, taps and macros on the routed design. About 10,000 um2 of
-cells and 24,900 um2 of macros (16 of 33.25 by 46.8 um) give 67,100 um2,
-which is about 212 by 318 um. The cell area leaves out the tag store, whose
-scan flip-flops alone take about 2,400 um2, so the outline is fixed from the
-first synthesis run.
+counting cells, taps and macros on the routed design. The floorplan script
+computes it from the synthesized netlist. It takes the cell area with
+allowances for the scan flip-flops and for placement, adds the 16 macros of
+33.25 by 46.8 um and the taps, and divides by the utilization. The plan
+counted about 10,000 um2 of logic. The flow's first synthesis reported
+36,934 um2, of which 24,279 um2 are macros and 12,655 um2 logic, at
+``DESKEW_DEPTH`` 2.
 
 The clock enters at the southwest corner, and the macro field lies north and
 east of it. Each bank group is a pair of macros around a channel about 14 um
@@ -803,8 +933,8 @@ and the macros' supply pins, and a mesh on M8 and M9 that carries the
 block's supply pins. Over the macro field, M5 to M7 carry only the few straps
 and via stacks that join the macros to the mesh. Each macro counts 3 mW. The
 static IR drop must stay within 3% on each rail. The logic's share of the
-power comes from the activity of the workload run, which has not been run
-yet.
+power comes from the activity of the workload run. The IR drop has not been
+analysed yet.
 
 Clock tree
 ----------
@@ -845,6 +975,14 @@ The specification departs from the architecture plan in these places.
 
    * - Change
      - Reason
+   * - Central allocation-result stage, SRAM write at edge ``c+3``
+     - The allocation path could not also feed the reader's blocked-group
+       mask in the same cycle. The reader now takes that mask from registers
+   * - Speculative reads from the first write of a flit, with a
+       speculative bit on reads and FIFO entries. The plan's continue and
+       restart read rules are removed
+     - With reads only from the decision cycle, back-to-back pairs missed
+       the 11-cycle bound
    * - Tag store of 64 x 13 bits per group
      - The tag's sequence number and index must leave with the segment, and
        the macros hold only the segment. The plan's cell estimate left these
@@ -852,9 +990,17 @@ The specification departs from the architecture plan in these places.
    * - Six credits per row, not seven
      - A row can close with six segments. With seven, a flit within its
        credits could overflow
-   * - Holdoff for sequence-only rejections
-     - Without it, the base revision falls into a replay loop when the
-       partner acts on an old request after an accepted flit
+   * - Holdoff for sequence-only rejections, and a held-off rejection opens
+       the episode without a request
+     - Without the holdoff, the base revision falls into a replay loop when
+       the partner acts on an old request. Without the silent opening, a
+       flit lost inside the holdoff stops the link
+   * - REPLAY_RETRY at least 1 and longer than the round trip, partner
+       window at most 448 flits
+     - Found by the link model, see "Protocol models"
+   * - Reader head may rest at the end of a row, and only the committed head
+       row blocks an opening row
+     - Found by the pipeline model, see "Protocol models"
    * - Four reset synchronizer stages
      - Two ordinary flip-flops after the asynchronous pair keep a reset
        assertion from reaching synchronous logic in the middle of a cycle
@@ -865,89 +1011,233 @@ The specification departs from the architecture plan in these places.
    * - FRAMING_ERRORS counter
      - A marker inside a flit, and a beat without markers where beat 0 is
        expected, are counted apart from alignment losses
+   * - ALIGNMENT_LOSSES counts only losses from ALIGNED
+     - While hunting, a lane with skew beyond the depth overflows its FIFO
+       again and again as it waits for its marker, and each would count
+   * - ``DESKEW_DEPTH`` 1, not 2
+     - Every depth exceeds the planned size, and depth 1 comes nearest
+   * - About 75,000 logic cells, not 51,000
+     - Measured at the first synthesis, see "Size at first synthesis"
+
+The read timing is the largest departure. The plan let a flit's segments
+become readable only in its decision cycle, with its reads avoiding the
+write sets of both outcomes of that decision. The first RTL of the buffer
+showed two faults in this. Two back-to-back flits with six segments each on
+one port need twelve reads in eleven cycles, so such a pair missed the
+11-cycle segment bound. The allocation result takes most of its cycle
+before placement, and it could not also feed the reader's blocked-group mask
+in that same cycle. The allocation result is therefore registered centrally before it
+reaches the groups, and the reader starts reading a flit as soon as its
+segments are written, marking those reads speculative until the decision.
+The reader never sees a write set that is not yet decided, so the
+continue and restart read rules are gone.
 
 Size at first synthesis
 -----------------------
 
-The cell counts in this section are the plan's estimates. The measured
-counts by unit, and the value of ``DESKEW_DEPTH``, come from the first
-synthesis run, which has not been run yet.
+The figures in this section come from the first synthesis, at
+``DESKEW_DEPTH`` 2 unless a depth is given. A flat Yosys synthesis of the
+whole block gave about 73,100 cells before buffering, among them 19,700
+flip-flops and 603 clock gates. The flow's synthesis, which buffers the
+netlist, gave 84,013 cells and 36,934 um2, including 24,279 um2 of macros.
+
+Each unit was also synthesized alone with Yosys and the ASAP7 LVT cells at
+the SS corner. The buffer half's figures come from its earliest version.
+The units are synthesized alone and the buffer half's figures are from an
+earlier version, so their sum is not the flat figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 28 24 48
 
    * - Unit
-     - Cells (estimate)
-   * - Lanes and deskew
+     - Plan estimate
+     - First synthesis, unit alone
+   * - ``rxd_deskew``
      - 5,500 at depth 2
-   * - CRC
+     - 8,441 at depth 2. 7,315 at depth 1, 11,341 at depth 3, 14,646 at
+       depth 4
+   * - ``rxd_crc``
      - 12,000
-   * - Flit checker
+     - 10,253
+   * - ``rxd_flit_check``
      - 1,000
-   * - Parser
+     - 442
+   * - ``rxd_parser``
      - 1,500
-   * - Bank allocator
+     - 808
+   * - ``rxd_bank_alloc``
      - 5,000
-   * - Write crossbar
+     - 10,858
+   * - ``rxd_write_xbar``
      - 5,500
-   * - Reader
+     - 2,258
+   * - ``rxd_bank_group``
+     - 0
+     - 4,022 each, eight in the block. The tag store is 832 flip-flops of
+       each
+   * - ``rxd_reader``
      - 1,500
-   * - Read crossbar
+     - 3,061
+   * - ``rxd_read_xbar``
      - 12,000
-   * - Registers
+     - 15,205
+   * - ``rxd_regs``
      - 3,000
-   * - Sideband
+     - 1,011
+   * - ``rxd_sideband``
      - 800
-   * - Timer
+     - 311
+   * - ``rxd_timer``
      - 200
+     - 36
    * - Wrappers
      - 200
-   * - Tag store
-     - Not estimated
-   * - Macro hold cells
-     - One per macro input
+     - About 22
 
-Without the tag store the logic comes to about 48,000 cells before
-buffering, with about 16,000 flip-flops. The tag store adds its flip-flops
-with their clock gates and read multiplexers. Each step of ``DESKEW_DEPTH``
-moves about 2,000 cells. It is set at the first synthesis, within 1 to 4, to
-the value that comes nearest the planned 51,000 cells.
+The plan's 51,000 cells are corrected in this specification to about 75,000
+logic cells before buffering. The tag store, which the plan's estimate did
+not contain, the allocator's row records and the output FIFOs explain most
+of the difference. The cell ceiling in the specification's limits stays as
+it was set, at 102,000 cells. The macro hold cells of section "Clock tree"
+come on top of the synthesis figures.
+
+The plan set ``DESKEW_DEPTH`` to the depth that comes nearest 51,000 cells.
+Every depth exceeds that size, so depth 1 is used. It saves 1,126 cells in
+``rxd_deskew`` against depth 2 and absorbs one cycle of lane skew.
 
 Protocol models
 ---------------
 
-The link rules and the buffer pipeline are model-checked in Murphi before
-their RTL. The models run under ``make model``, outside CI, with Rumur, and
-their C is compiled with ``-O2 -mcx16``. A model that runs past five minutes
-is cut down, and this section then says what it leaves out.
+The link rules and the buffer pipeline were model-checked in Murphi before
+their RTL was written. ``make model`` runs both models outside CI. Rumur
+generates each verifier, which is compiled with ``gcc -O2 -mcx16`` and run
+with four threads and a limit of five minutes. Besides the models as
+specified, the target runs variants with one rule changed, and each variant
+must give its counterexample, which shows that the check can fail. One run
+of ``make model`` took 2 minutes 46 seconds. The models and their runs are
+described in ``model/README.rst``.
 
-The message model covers the link between the partner's transmitter and the
-receive rules of both revisions. The partner resends from the requested
-sequence number, the round trip is at least three flit slots, flits can be
-corrupted, and ticks arrive at any time. A message that a state does not
-expect is an error. The model checks that every flit is delivered once and
-in order, that the link never deadlocks, and that it returns to one accepted
-flit per slot once errors stop.
+The link model advances one flit slot per step. The partner sends one flit
+per slot from a replay buffer of 7 flits, with three flits in flight to the
+block and three sideband messages in flight back, so a request reaches the
+resent flit's decision six slots later. Sequence numbers are modulo 12 with a
+duplicate window of 4, which fits the sequence space as 448 + 64 = 512 does
+in the design. The tick comes every 8 slots with any phase, and REPLAY_RETRY
+is 1. Up to four errors are chosen freely among a flit with a line error, a
+flit lost without a decision and a lost sideband message. The model checks
+that accepted flits are exactly 0, 1, 2 and so on, that the partner frees
+only accepted flits, that a duplicate is a flit already accepted, that the
+partner never receives an ack or request outside its window, and that 20
+slots after the last error every slot carries an accepted flit. This last
+bound also rules out deadlock. It passes in both revisions with 6,061 states
+each. The bound holds with one slot of margin, since 19 slots hold and 18
+fail.
 
-The pipeline model follows the decision cycle, the allocator and the reader
-cycle by cycle, with their tables and only the stalls and bypasses that this
-document states, at the smallest size at which segments collide on a group
-or a row. It checks that no accepted segment is lost or overwritten, that a
-rejected flit's segment never leaves, that each queue's segments leave in
-order on alternating ports, and that the reader and the allocator never
-deadlock.
+The pipeline model advances one clock cycle per step, with the flit at the A
+stage, the decision cycle with its continue and restart candidates,
+speculative and committed tails, used masks, row records with lengths, the
+reader, one read in flight, an output FIFO per port, and a switch core that
+takes a queue's segment ``k`` only after segment ``k-1`` has left. Its sizes
+are two queues, two rows per queue, two groups per column (a row of four
+slots, the shortest row two), flits of two beats, and three output entries
+per port including the read in flight. These are the smallest sizes at which
+two segments collide on a group and a row closes short. The credits are 2 per
+queue, which corresponds to ``6 x (rows - 1)`` in the design. Flits are good,
+corrupt, unwritten, framed off by the next beat 0, or aborted, and the
+classes and both ports' ready are chosen freely in every cycle. The model
+checks that no slot is written while it holds an unread committed segment,
+that a read finds segment ``k`` of its queue, that a rejected flit's segments
+never leave, that segment ``k`` leaves on port ``k mod 2`` once and in order,
+that a credited flit never overflows, and that the buffer drains without
+deadlock once input stops. It passes with 201,250 states in 76 seconds.
 
-The models have not been run yet. Their sizes, state counts and run times,
-what they found, and what their writer had to decide are entered here once
-they have run, and each counterexample becomes a testbench test.
+The models found four faults in the rules as first written. Each became a
+rule of this specification and a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Counterexample
+     - Rule decided
+     - Testbench
+   * - A flit lost whole less than ``N+1`` tick edges after a request. The
+       following flits are sequence errors inside the holdoff, the partner
+       fills its replay buffer and stops, and the link never restarts. Both
+       revisions
+     - A held-off sequence error opens the episode without a request, and
+       the retry sends it
+     - ``replay`` replays it at full size
+   * - A retry interval shorter than the round trip. The retried request
+       crosses the resend, the partner acts on it after the episode ended,
+       and the base revision never returns to full rate
+     - REPLAY_RETRY at least 1, and ``N x 1.024 us`` longer than the round
+       trip
+     - Ruled out by the rule. ``replay`` runs the old request with an
+       interval longer than the round trip
+   * - A partner window beyond 512 less 64 flits lets a flit ahead of ``E``
+       fall in the duplicate window
+     - Partner window at most 448 flits
+     - Not run, since it needs a window the rule forbids
+   * - A queue that has just delivered a full row overflows on an empty
+       queue, because the head stands at position 0 of the next row. A head
+       left at the end of a short row reads the wrong position once that row
+       reopens
+     - The reader head rule of section "Reader and output FIFOs", with an
+       overflow only on the committed head row
+     - ``overflow`` replays both
+
+The model states the head rule in another form than the design. It moves the
+head to position 0 of the next row once the committed state has closed the
+head's row at the head's position, and it takes an overflow only when the
+head's count differs from the count of the segment being written. The design
+lets the head rest at the row's end and tests only the committed head row.
+The ``overflow`` run replays both counterexamples against the RTL.
+
+Three more variants confirm that the checks can fail on known faults. A
+request for every reject (review row R5) and a duplicate test without the CRC
+(R8) fail in the link model, and a switch core that never takes port 1 fails
+the pipeline model's deadlock check.
+
+The models made these choices where the rules were silent. An accept and a
+retry in the same cycle give the ack only. After reset the tick count since
+the last request is saturated. The partner ignores an ack of ``E-1`` that it
+has already seen. In the pipeline model an overflow of segment B leaves
+segment A written, where the design suppresses the whole beat. The flit is
+rejected either way. The model drops a rejected deciding flit's read in the
+decision cycle rather than the next, and returns a credit in the cycle its
+segment leaves, which lets the partner send earlier than the design allows.
+
+The models leave out the following.
+
+- The link model has no CRC, header or acknowledgment fields, no
+  configuration segments and no peer acks. Its sideband keeps order and only
+  loses messages, its partner has no timer, and the tick period is a fixed
+  number of slots.
+- The pipeline model follows the plan's read timing, in which a flit becomes
+  readable in its decision cycle. It does not contain the speculative reads
+  from the first write, the speculative bits or the central allocation-result
+  stage. The testbench covers these.
+- The pipeline model has no configuration staging, no invalid segments, no
+  third queue and only two rows per queue. A run with invalid segments had
+  explored 400,000 states after three minutes and did not finish within the
+  limit.
+- The pipeline model's read path is one cycle shorter than the design's, so
+  it checks order, ownership and deadlock but not throughput or latency.
+- With credits of 3 per queue, the plan's ``7 x (rows - 1)``, a run stopped
+  after 25 minutes and 4.8 million states without a counterexample. The
+  credit bound is therefore checked only at its specified value, and the
+  plan's bound is not shown to fail.
 
 Verification
 ------------
 
 The self-checking testbench and its reference model are written from this
-document and the interface document. The testbench has the runs below, each
-named by its plusargs. None of them has been run yet.
+document and the interface document. The reference model follows the lanes
+cycle by cycle through deskew, the flit checks, the allocator and the link
+rules, and checks every segment, sideband event and configuration reply at
+the ports. ``tb/README.rst`` describes each run in detail.
 
 .. list-table::
    :header-rows: 1
@@ -956,40 +1246,77 @@ named by its plusargs. None of them has been run yet.
    * - Run
      - What it does
    * - ``workload``
-     - Flits at line rate with every segment valid. Prints
-       ``segments_per_kcycle`` over a steady window of at least 6,400 cycles
-       and gives the activity for power
+     - Flits at line rate with every segment valid and random classes.
+       Prints ``segments_per_kcycle`` over a window of 12,800 cycles and
+       gives the activity for power
    * - ``latency``
      - Isolated flits and back-to-back pairs with both ports ready, among
-       them a flit of ten write-data segments and one with six segments on a
-       port. Prints ``ack_latency_cycles`` and ``segment_latency_cycles``,
-       the largest over its flits
+       them a flit of ten segments of one queue, six segments on one port,
+       and 200 random pairs that put 6 and 5 segments on one port. Prints
+       ``ack_latency_cycles`` and ``segment_latency_cycles``, the largest
+       over its flits
    * - ``back_to_back``
-     - Flits every five cycles with rejections between accepts, directed
-       allocation sequences, and reads dropped for a restart write
+     - The allocation case of review row R4, flits every five cycles with
+       rejections between accepts, and rejected flits followed at once by
+       their good copy
    * - ``replay``
-     - A partner model that rewinds on a request, with a round trip of three
-       flit slots, corrupted flits, retries, and an old request acted on
-       after an accept
+     - A partner that rewinds after three flit slots, an old request acted
+       on after an accept, a flit lost inside the holdoff, and lost requests
+       that the retry repeats
    * - ``sequence``
-     - Sequence errors and the holdoff, and in revision B duplicates with a
-       good and a bad CRC
+     - Out-of-order flits, duplicates with good and bad CRC, the holdoff and
+       its expiry, and 270 duplicates
    * - ``alignment``
-     - Lane skew up to ``DESKEW_DEPTH``, and alignment losses and framing
-       errors inside flits. Checks that no segment leaves twice and that the
-       credits balance
+     - Lane skew up to ``DESKEW_DEPTH``, markers on one lane and inside a
+       flit, lane stalls, flits without markers, and skew past the depth
+       while hunting
    * - ``ports``
-     - One-cycle ready bubbles and long stalls on both ports
+     - Ready bubbles and long holds on both ports, and single-queue flits
    * - ``merge``
-     - A switch core model that merges each queue by alternation and holds
-       ports. Checks order, and that the ports never deadlock
+     - A switch core that merges each queue's two ports in count order,
+       with holds and bubbles
    * - ``overflow``
-     - Full credit use with rows of six, corrupted flits of random classes,
-       and a back-to-back copy of a configuration flit
+     - Rows of six at full credit use, corrupted flits on the full buffer,
+       a back-to-back copy of a configuration flit, a partner that ignores
+       its credits, and the reader head cases of the pipeline model
    * - ``registers``
-     - Every register and access, errors, clear against increment, and
-       configuration order against traffic
+     - Every register and access, errors, clear against increment, and reads
+       among traffic
    * - ``resets``
      - Each reset alone in mid-traffic and both together, at the minimum
-       lengths, from a random start, in each cycle of the tick crossing, with
-       an access in the first cycle after each reset
+       lengths, from a random start, around the tick crossing, with an
+       access in the first cycle after each reset
+
+The results below are from the testbench and the sign-off command's coverage
+and mutant checks on the base revision's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Check
+     - Result
+     - Limit
+   * - ``workload``
+     - Passes, 1,562 segments per 1,000 cycles
+     - At least 1,560
+   * - ``latency``, ack
+     - 5 cycles
+     - At most 8
+   * - ``latency``, segments
+     - Fails. 14 cycles on adversarial back-to-back pairs
+     - At most 11
+   * - Every other run
+     - Passes
+     -
+   * - Coverage
+     - 100% of lines, 99% of branches
+     -
+   * - Mutants killed
+     - 28 of 30, and 19 of 20
+     -
+
+Coverage and mutants were measured before the latency run was added. The
+segment latency miss is open. The revision B runs need the revision B RTL,
+which the ECO produces and which does not exist yet, so they have not been
+run.
