@@ -1,0 +1,28 @@
+# Allium-RXD repair at placement
+source [file dirname [info script]]/setup.tcl
+read_db $build/global_place.odb
+prepare_timing
+estimate_parasitics -placement
+
+# Free scan_mode while ports are buffered and the design is repaired
+# Both steps skip a port under case analysis, which would leave the long scan_mode net unbuffered.
+unset_case_analysis [get_ports scan_mode]
+
+# Buffer the ports and distribute scan_en
+buffer_ports -inputs -outputs
+source $repository/flow/scan_enable_tree.tcl
+
+# Repair slew, capacitance and fanout
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+
+# Repair setup with both corners loaded
+repair_timing -setup -repair_tns 100 -max_utilization 70
+
+# Repair the slew that timing repair left behind
+repair_design
+detailed_placement -max_displacement {100 100}
+
+write_db $build/resize.odb

@@ -1,0 +1,38 @@
+# OpenROAD session setup
+set_thread_count 8
+
+# Silence the kit's known Liberty warnings
+suppress_message STA 1212
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set repository [file normalize [file dirname [info script]]/..]
+
+# Read the technology and cell views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+
+# Load the slow corner for setup and the fast corner for hold
+# The fakeram has only a typical view, which serves both corners under its own derate.
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+    foreach flavour {LVT RVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${date}.lib.gz
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+}
+
+# Read the functional constraints and the layer parasitics into a loaded design
+proc prepare_timing {} {
+    read_sdc $::repository/constraints/allium_rxd_func.sdc
+    source $::platform/setRC.tcl
+
+    # Keep out cells that hurt pin access or lack a scan twin
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICG*}
+}

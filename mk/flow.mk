@@ -1,0 +1,79 @@
+# Allium-RXD implementation flow
+
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+DESKEW_DEPTH ?=
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+FLOW_PLACED := $(FLOW_BUILD)/place.odb
+FLOW_OPENROAD := FLOW_BUILD=$(FLOW_BUILD) CHECK_ODB=$(FLOW_PLACED) $(OPENROAD) -no_init
+FLOW_SDC := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_RUN = FLOW_BUILD=$(FLOW_BUILD) RTL_FILES="$(RTL_FILES)" DESKEW_DEPTH=$(DESKEW_DEPTH)
+
+.PHONY: synth floorplan scan gplace resize place groute picture flow-clean FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+scan: $(FLOW_BUILD)/scan.odb
+gplace: $(FLOW_BUILD)/global_place.odb
+resize: $(FLOW_BUILD)/resize.odb
+place: $(FLOW_BUILD)/place.odb
+groute: $(FLOW_BUILD)/groute.odb
+
+# Record the content of each stage's inputs
+# A stage reruns only when this record changes, so a rebuilt but identical input leaves later stages alone.
+$(FLOW_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)/logs
+	@{ md5sum $(filter-out FORCE,$^); echo "DESKEW_DEPTH=$(DESKEW_DEPTH)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+$(FLOW_BUILD)/synth.inputs: flow/synth.tcl $(RTL_FILES)
+$(FLOW_BUILD)/floorplan.inputs: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/scan.inputs: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/global_place.inputs: flow/global_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan.odb
+$(FLOW_BUILD)/resize.inputs: flow/resize.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) $(FLOW_BUILD)/global_place.odb
+$(FLOW_BUILD)/place.inputs: flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/resize.odb
+$(FLOW_BUILD)/groute.inputs: flow/groute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb
+
+# Run one stage, keeping its log
+define flow_stage
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	if $(FLOW_RUN) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+		echo "flow: $(1) finished in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -20 $(FLOW_BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	$(call flow_stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	$(call flow_stage,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.inputs
+	$(call flow_stage,scan,$(OPENROAD) -no_init -exit flow/scan_swap.tcl)
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.inputs
+	$(call flow_stage,global_place,$(OPENROAD) -no_init -exit flow/global_place.tcl)
+
+$(FLOW_BUILD)/resize.odb: $(FLOW_BUILD)/resize.inputs
+	$(call flow_stage,resize,$(OPENROAD) -no_init -exit flow/resize.tcl)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
+	$(call flow_stage,place,$(OPENROAD) -no_init -exit flow/detail_place.tcl)
+
+# The congestion map needs the GUI's renderer, which runs off screen.
+$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.inputs
+	$(call flow_stage,groute,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/groute.tcl)
+
+# Draw the placed layout
+picture: $(FLOW_BUILD)/place.odb
+	PICTURE_ODB=$(FLOW_BUILD)/place.odb PICTURE_PNG=$(FLOW_BUILD)/reports/place.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
