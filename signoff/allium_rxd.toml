@@ -37,3 +37,14 @@ scheme = "reset"
 from = ["rst_n", "tmr_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own reset synchronizer"
+
+# clocks and resets in mode func: the tile's clock spine and reset tree drive them
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"

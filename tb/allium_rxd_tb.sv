@@ -257,7 +257,7 @@ module allium_rxd_tb;
     end
   endtask
 
-  // Run helpers
+  // Run tasks
   task automatic wait_cycles(int n);
     repeat (n) @(cycle_done);
   endtask

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run that decided something. WNS and TNS are setup slack at
+SS with 5% OCV and 30 ps uncertainty, hold is the worst hold slack at FF,
+both before the clock tree with ideal clocks. Overflow is the global
+router's count of overflowed edges. Area is standard-cell area without the
+macros (24,897.6 um2). A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 9 11 9 9 7 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth-first``
+     - 820a3d5
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,655
+   * - ``place-first``
+     - 820a3d5
+     - repair at placement
+     - -444
+     - -253
+     - -
+     - -
+     - -
+     - -
+   * - ``place-1b73284``
+     - 1b73284
+     - detailed placement
+     - -23.1
+     - -38.9
+     - -2.2
+     - -
+     - -
+     - 16,506.6
+
+Records
+-------
+
+* ``synth_first.rst``: the first synthesis and the choice of ``DESKEW_DEPTH``
+* ``place_first.rst``: the first placement, and the reader that failed 1 GHz
+* ``place_1b73284.rst``: the placed design of commit 1b73284
+* ``bench_latency.rst``: the segment latency on back-to-back pairs
