@@ -47,6 +47,15 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - -
      - -
      - 16,506.6
+   * - ``groute-1b73284``
+     - 1b73284
+     - global route, stopped
+     - -
+     - -
+     - -
+     - not converged
+     - -
+     - 16,506.6
 
 Records
 -------
@@ -54,4 +63,5 @@ Records
 * ``synth_first.rst``: the first synthesis and the choice of ``DESKEW_DEPTH``
 * ``place_first.rst``: the first placement, and the reader that failed 1 GHz
 * ``place_1b73284.rst``: the placed design of commit 1b73284
+* ``groute_1b73284.rst``: the global route that did not converge
 * ``bench_latency.rst``: the segment latency on back-to-back pairs
