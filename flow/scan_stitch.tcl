@@ -1,6 +1,6 @@
 # Scan chain stitching by location
 
-# Load the tracing helpers
+# Load the tracing procedures
 source $repository/flow/scan_trace.tcl
 
 # Sort the scan flops by clock domain

@@ -1,4 +1,4 @@
-# Scan tracing helpers
+# Scan tracing procedures
 
 # Find the clock port behind a clock pin, through clock gates and buffers
 proc clock_source {net} {
