@@ -53,7 +53,7 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - -
      - -
      - -
-     - not converged
+     - not converged (16,250 in a 22 um trial)
      - -
      - 16,506.6
 

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/allium_rxd.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final/allium_rxd.odb"
 gds = "build/flow/final/allium_rxd.gds"
 
