@@ -974,10 +974,14 @@ overflow before RTL freeze.
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the cell rows, straps on M4 for the cells
-and the macros' supply pins, and a mesh on M8 and M9 that carries the
-block's supply pins. Over the macro field, M5 to M7 carry only the few straps
-and via stacks that join the macros to the mesh. Each macro counts 3 mW. The
+The grid (``flow/pdn.tcl``) has M1 and M2 rails along the cell rows, M5
+straps 0.12 um wide every 10.8 um over the cells and over the macros' M4
+supply pins, and a mesh of 1.6 um straps every 28.8 um on M8 and M9 that
+carries the block's supply pins. M6 and M7 carry only the via stacks from M5
+to M8. Each stack has four rows of cuts at 0.12 um pitch: the landing that a
+full-width stack leaves on M6 under a 1.6 um M8 strap is taller than the
+deck's largest M6 width (rule M6.W.2, 113 markers on a trial stream of the
+first grid), and four rows keep it under. Each macro counts 3 mW. The
 static IR drop must stay within 3% on each rail. The logic's share of the
 power comes from the activity of the workload run. The IR drop has not been
 analysed yet.

@@ -55,80 +55,191 @@ proc ungated_net {net root} {
 }
 
 # Time the tree without the macros
+source $repository/flow/scan_trace.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set macro_names {}
-foreach entry $macro_clocks {
-    dict set macro_names [get_full_name [sta::find_instance [[[lindex $entry 0] getInst] getName]]] 1
-}
+set root [lindex $macro_clocks 0 1]
+set root_port [[lindex [$root getBTerms] 0] getName]
 set total 0.0
 set count 0
+set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[dict exists $macro_names [get_full_name [$pin instance]]]} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[clock_source [$iterm getNet]] ne $root_port} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
     incr count
+    lappend registers [list $iterm $arrival]
 }
 set target [expr {$total / $count}]
-puts [format "Clock tree: mean register clock arrival %.1f ps" $target]
+puts [format "Clock tree: mean arrival %.1f ps over %d registers" $target $count]
 
-# Find the ungated tree buffers
+# Find the ungated tree buffers and the arrival at their inputs
 set taps {}
-set root [lindex $macro_clocks 0 1]
 foreach inst [$block getInsts] {
     if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
     set input [$inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL" || ![ungated_net [$input getNet] $root]} continue
-    set arrival [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
     lassign [$inst getLocation] x y
-    lappend taps [list $inst $x $y $arrival]
+    lappend taps [list [$input getNet] $x $y [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise]]
 }
 if {![llength $taps]} {
     error "Clock tree: no ungated tree buffer found"
 }
+puts "Clock tree: [llength $taps] ungated tree buffers"
 
-# Hang each macro on the register tree
-# Each macro gets its own buffer beside a nearby tree buffer whose output arrives closest to the
-# registers' mean, so that the macros are balanced with the registers rather than with their own tree.
-foreach entry $macro_clocks {
-    set iterm [lindex $entry 0]
-    set macro [$iterm getInst]
-    lassign [$iterm getAvgXY] found pin_x pin_y
+# Choose the tree net for a hung sink group
+# The net is the input of an ungated tree buffer within reach whose predicted arrival at the group
+# comes nearest the registers' mean: the tap's own arrival, the group's delay through its buffer, and
+# the wire from the tap, counted at a fixed rate per micron. A net already serving its share of groups
+# is taken only where nothing else is in reach, so that no tree net is slowed by many of them.
+set tap_use [dict create]
+proc choose_tap {x y intrinsic current} {
+    global taps tap_use clock_macro_reach clock_rehang_per_tap clock_hang_wire target dbu
     set chosen {}
     set best 1e18
     foreach tap $taps {
-        lassign $tap inst x y arrival
-        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
         if {$distance > $clock_macro_reach} continue
-        set miss [expr {abs($arrival - $target)}]
+        set use [expr {[dict exists $tap_use $net] ? [dict get $tap_use $net] : 0}]
+        if {$net eq $current} { set use 0 }
+        set over [expr {max(0, $use - $clock_rehang_per_tap + 1)}]
+        set predicted [expr {$arrival + $intrinsic + $clock_hang_wire * $distance}]
+        set miss [expr {abs($predicted - $target) + 1000.0 * $over}]
         if {$miss < $best} {
             set best $miss
-            set chosen $tap
+            set chosen [list $net $arrival $distance]
         }
     }
-    if {![llength $chosen]} {
-        error "Clock tree: no ungated tree buffer within $clock_macro_reach um of [$macro getName]"
-    }
-    lassign $chosen inst x y arrival
-    $iterm connect [[$inst findITerm A] getNet]
-    puts [format "Clock tree: %s hangs beside %s, whose output arrives at %.1f ps" [$macro getName] \
-        [$inst getName] $arrival]
+    return $chosen
 }
 
-# Buffer each macro clock pin
-# The parasitics are estimated afresh first, since the pins were joined outside the timer.
-estimate_parasitics -placement
-set index 0
+# Gather the sink groups to hang
+# Each macro is a group of its own. Ungated registers far from the mean, such as those in the macro
+# channels, where no tree buffer stands near, are gathered into groups by location.
+set groups {}
 foreach entry $macro_clocks {
     set iterm [lindex $entry 0]
-    set macro [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set box [$macro getBBox]
+    set box [[$iterm getInst] getBBox]
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-    set location [list [expr {($pin_x + $side * 2 * $dbu) / double($dbu)}] [expr {double($pin_y) / $dbu}]]
-    insert_buffer -buffer_cell $clock_macro_buffer -load_pins [sta::find_pin [$macro getName]/clk] \
-        -location $location -buffer_name clock_macro_buffer_$index -net_name clock_macro_$index
+    lappend groups [list [list $iterm] [expr {$pin_x + $side * 2 * $dbu}] $pin_y]
+}
+set outliers [dict create]
+set bin [expr {$clock_rehang_bin * $dbu}]
+foreach entry $registers {
+    lassign $entry iterm arrival
+    if {abs($arrival - $target) <= $clock_rehang_window} continue
+    if {![ungated_net [$iterm getNet] $root]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend outliers "[expr {$x / $bin}],[expr {$y / $bin}]" $iterm
+}
+dict for {key iterms} $outliers {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+    }
+    lappend groups [list $iterms [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+puts "Clock tree: [llength $macro_clocks] macros and [dict size $outliers] register groups to hang"
+
+# Hang each group through a buffer of its own
+# The first choice allows a typical delay through the buffer; the rounds below correct it. The pins
+# are joined to the tree outside the timer, so the parasitics are estimated afresh before the buffers go in.
+set joined {}
+foreach group $groups {
+    lassign $group iterms x y
+    set chosen [choose_tap $x $y $clock_hang_guess ""]
+    if {![llength $chosen]} {
+        error "Clock tree: no ungated tree buffer within $clock_macro_reach um of [[[lindex $iterms 0] getInst] getName]"
+    }
+    lassign $chosen net reference distance
+    dict incr tap_use $net
+    set pins {}
+    foreach iterm $iterms {
+        $iterm connect $net
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    lappend joined [list $pins $x $y [list $reference $distance]]
+}
+estimate_parasitics -placement
+set hung {}
+set index 0
+foreach group $joined {
+    lassign $group pins x y reference
+    insert_buffer -buffer_cell $clock_macro_buffer -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_hang_buffer_$index -net_name clock_hang_$index
+    # The command may append a number to the names given, so the buffer is found as the pins' driver.
+    set buffer [[[lindex [sta::sta_to_db_pin [lindex $pins 0]] 0] getNet] getFirstOutput]
+    lappend hung [list [$buffer getInst] $pins $x $y $reference]
     incr index
 }
+
+# Correct each group's tree net over timed rounds
+# A group's own delay is what its arrival shows beyond the tree net's and the wire's share. The groups
+# load the tree nets that they join, so a move can disturb others; each group keeps the net on which it
+# came nearest the mean, and goes back to it after the last round.
+set best [dict create]
+for {set round 1} {$round <= $clock_rehang_rounds + 1} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set worst 0.0
+    set corrected {}
+    set index 0
+    foreach entry $hung {
+        lassign $entry buffer pins x y reference
+        lassign $reference tap_arrival distance
+        set sum 0.0
+        foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+        set arrival [expr {$sum / [llength $pins]}]
+        set miss [expr {abs($arrival - $target)}]
+        set worst [expr {max($worst, $miss)}]
+        set input [$buffer findITerm A]
+        set current [$input getNet]
+        if {![dict exists $best $index] || $miss < [lindex [dict get $best $index] 0]} {
+            dict set best $index [list $miss $current $reference]
+        }
+        if {$round > $clock_rehang_rounds} {
+            # Last pass: go back to the best net seen
+            lassign [dict get $best $index] best_miss net reference
+            if {$net ne $current} {
+                $input disconnect
+                $input connect $net
+                incr moved
+            }
+        } else {
+            set intrinsic [expr {$arrival - $tap_arrival - $clock_hang_wire * $distance}]
+            lassign [choose_tap $x $y $intrinsic $current] net new_arrival new_distance
+            if {$net ne "" && $net ne $current && $miss > $clock_rehang_window / 2} {
+                dict incr tap_use $current -1
+                dict incr tap_use $net
+                $input disconnect
+                $input connect $net
+                set reference [list $new_arrival $new_distance]
+                incr moved
+            }
+        }
+        lappend corrected [list $buffer $pins $x $y $reference]
+        incr index
+    }
+    set hung $corrected
+    puts [format "Clock tree: round %d, worst group %.1f ps from the mean, %d groups moved" $round $worst $moved]
+    if {!$moved} break
+}
+set worst 0.0
+set index 0
+foreach entry $hung {
+    set worst [expr {max($worst, [lindex [dict get $best $index] 0])}]
+    incr index
+}
+puts [format "Clock tree: each group back on its best net, worst %.1f ps from the mean before the tree settles" $worst]
 detailed_placement -max_displacement {100 100}
 
 # Time the built tree with the port budgets counted from it
@@ -190,8 +301,8 @@ foreach entry $macro_clocks {
 
 # Report the tree, timing and cells added
 set summary [open $reports/cts_summary.txt w]
-puts $summary [format "cells: %d placed, %d tree buffers, %d macro buffers, %d from setup repair, %d hold buffers" \
-    $cells_placed $tree_buffers [llength $macro_clocks] [expr {$cells_setup - $cells_tree}] \
+puts $summary [format "cells: %d placed, %d tree buffers, %d hang buffers, %d from setup repair, %d hold buffers" \
+    $cells_placed $tree_buffers [llength $hung] [expr {$cells_setup - $cells_tree}] \
     [expr {$cells_hold - $cells_setup}]]
 foreach corner {ss ff} {
     puts $summary [format "corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \

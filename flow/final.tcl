@@ -9,7 +9,9 @@ file mkdir $final
 
 # Fill the rows
 # Decaps are left out after routing, since they can break spacing to wires that are already drawn.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each flavour's rows take that flavour's fillers.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 check_placement
 global_connect
 

@@ -22,9 +22,9 @@ GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz \
     -rd in_def="$final/allium_rxd.def" \
     -rd in_files="$(echo "$platform"/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds)" \
     -rd seal_file= \
-    -rd out_file="$final/allium_rxd.gds.tmp" \
+    -rd out_file="$final/allium_rxd.tmp.gds" \
     -rd tech_file="$final/allium_rxd.lyt" \
     -rd layer_map= \
     -r "$FLOW_HOME/util/def2stream.py"
-mv "$final/allium_rxd.gds.tmp" "$final/allium_rxd.gds"
+mv "$final/allium_rxd.tmp.gds" "$final/allium_rxd.gds"
 echo "GDS: $final/allium_rxd.gds"

@@ -1,6 +1,8 @@
 # Allium-RXD routing
 source [file dirname [info script]]/setup.tcl
 source $repository/flow/settings.tcl
+# Routing runs alone, so it takes more threads than the other stages; the count is fixed so that runs repeat.
+set_thread_count 12
 read_db $build/cts.odb
 set ::clock_tree_built 1
 prepare_timing

@@ -38,8 +38,37 @@ proc serpentine {flops bin} {
     }
     return $ordered
 }
-set core_order [serpentine $core_flops $bin]
 set timer_order [serpentine $timer_flops $bin]
+
+# Keep each clock gate's flops together
+# A shift path between flops of one gate sees only that gate's leaf skew. Between gates the skew
+# reaches a tree's depth, and every such link needs hold buffers, so the core order takes the
+# gates one at a time, in serpentine order of their flops' centre, and each gate's flops in
+# serpentine order.
+set gated [dict create]
+foreach inst $core_flops {
+    dict lappend gated [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set centres {}
+dict for {net flops} $gated {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $flops]
+    set row [expr {int($sum_y / $count / ($scan_domain_bin * $dbu))}]
+    set column [expr {$sum_x / $count}]
+    if {$row % 2} { set column [expr {-$column}] }
+    lappend centres [list $row $column $net]
+}
+set core_order {}
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 $centres]] {
+    lappend core_order {*}[serpentine [dict get $gated [lindex $entry 2]] $bin]
+}
+puts "Scan: [dict size $gated] core clock nets, taken one at a time"
 
 # Follow each synchronizer's first stage by its second stage
 # A chain must not end on a first stage, and the first stage should feed nothing but the next flop.

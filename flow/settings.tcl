@@ -21,6 +21,8 @@ set macro_halo 1.0
 # Scan
 set scan_chains 16
 set timer_chain 15
+# Rows of this height order the clock gates' flop groups along the chains
+set scan_domain_bin 40.0
 
 # Placement and routing
 set place_density 0.60
@@ -43,7 +45,16 @@ set clock_barred_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_macro_buffer BUFx12_ASAP7_75t_L
-set clock_macro_reach 150
+set clock_macro_reach 200
+# Ungated registers whose clock arrives further than this from the registers' mean are hung again,
+# in clusters of this size, like the macros; the hanging is corrected over a few timed rounds.
+set clock_rehang_window 20
+set clock_rehang_bin 20
+set clock_rehang_rounds 6
+set clock_rehang_per_tap 2
+set clock_hang_guess 60
+# Predicted delay of an unbuffered clock wire from a tree net to a hung group, per micron
+set clock_hang_wire 0.3
 # The deck bars M5 to M7 widths at even multiples of the minimum, so the clock rule doubles only the spacing.
 set clock_ndr_width 1
 set clock_ndr_spacing 2

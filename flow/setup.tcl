@@ -37,6 +37,9 @@ proc prepare_timing {} {
     # Its paths into the timer domain cross clocks and are left to mode shift, which times them on one clock.
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en] -to [get_clocks tmr_clk]
+    # Only its hold is wanted here: mode func holds scan_en low, and mode shift times it over the 10 ns
+    # shift period. At the 1 ns period its 500 ps budget would fail at every early-clocked clock gate.
+    set_false_path -setup -from [get_ports scan_en]
 
     # Keep out cells that hurt pin access or lack a scan twin
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICG*}
