@@ -840,7 +840,9 @@ test enable of every clock gate and the scan enable of every scan
 flip-flop.
 ``scan_out`` is tied to 0 in the RTL and the flow stitches the chains.
 Chain 15 holds the timer domain, and chains 0 to 14 hold the core, balanced,
-so that no chain mixes clocks. No chain ends on the first stage of a
+so that no chain mixes clocks. The core order takes the flops of one clock
+gate after another, so that a shift link between two flops crosses a gate
+boundary only about 600 times in all. No chain ends on the first stage of a
 synchronizer.
 
 Clock gates are instantiated through ``rxd_clock_gate``, an
@@ -1004,14 +1006,25 @@ delay cells.
 The timer clock enters at the north edge and drives only the timer domain.
 
 The flow's clock-tree stage (``flow/cts.tcl``) does not yet meet this plan.
-It builds the tree with OpenROAD's builder from LVT buffers, takes the macro
-clock pins off first and hangs each macro, through its own buffer, beside a
-tree buffer that arrives near the registers' mean. The clock nets get a rule
-of double spacing at single width, because the kit's rules bar M5 to M7
-widths at even multiples of the minimum. The builder gives each of the 600
-clock gates a tree of its own and pads the ungated registers to match, so
-insertion reaches 753 ps and skew 165 ps at SS (``runs/cts_stock.rst``). A
-designed trunk with taps over the die is needed, and it is open.
+It builds the tree with OpenROAD's builder from LVT buffers, with the macro
+clock pins taken off first. The macros, and the ungated registers whose
+clock arrives more than 20 ps from the registers' mean (those in the macro
+channels, where the builder leaves no buffer near), are then hung in groups,
+each through its own BUFx12, on the input net of an ungated tree buffer
+within 200 um. The net is chosen by a predicted arrival and corrected over
+six timed rounds, and each group ends on the net that brought it nearest
+the mean. The clock nets get a rule of double spacing at single width,
+because the kit's rules bar M5 to M7 widths at even multiples of the
+minimum. The builder gives each of the 600 clock gates a tree of its own,
+clocks the gates 190 to 250 ps before their registers, and reaches its root
+194 ps after the port through three repeaters, so insertion reaches 678 ps
+and skew 98.5 ps at SS (437 ps and 77.5 ps at FF, ``runs/cts_hang.rst``).
+A designed trunk with taps over the die is needed for the 350 ps limit, and
+it is open.
+
+The scan chains take each clock gate's flops together (``flow/scan_stitch.tcl``),
+so that a shift link sees only one gate's leaf skew; this halved the hold
+buffers behind the tree, to 10,614.
 
 Revision B
 ----------

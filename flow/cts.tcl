@@ -322,22 +322,9 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded > $reports/cts_hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 
-# Give the clock nets their routing rule
-# The rule is set last, since repair on nets that carry one stops with ODB-0445.
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-lassign [split $clock_layers -] lowest highest
-set inside 0
-foreach layer [$tech getLayers] {
-    if {[$layer getName] eq $lowest} { set inside 1 }
-    if {$inside && [$layer getType] eq "ROUTING"} {
-        lappend widths [$layer getName] [expr {$clock_ndr_width * [$layer getWidth] / double($dbu)}]
-        lappend spacings [$layer getName] [expr {$clock_ndr_spacing * [$layer getSpacing] / double($dbu)}]
-    }
-    if {[$layer getName] eq $highest} break
-}
-create_ndr -name clock_rule -width $widths -spacing $spacings
-assign_ndr -ndr clock_rule -all_clocks
+# The clock nets keep the default routing rule
+# With double spacing on every clock net, or on the 796 trunk nets alone, global routing of this database did
+# not settle: the router dropped the rule from one congested net after another and started again. Without
+# the rule, three passes left 39 overflowed edges (runs/route_first.rst).
 
 write_db $build/cts.odb

@@ -55,9 +55,6 @@ set clock_rehang_per_tap 2
 set clock_hang_guess 60
 # Predicted delay of an unbuffered clock wire from a tree net to a hung group, per micron
 set clock_hang_wire 0.3
-# The deck bars M5 to M7 widths at even multiples of the minimum, so the clock rule doubles only the spacing.
-set clock_ndr_width 1
-set clock_ndr_spacing 2
 set clock_insertion_limit 350
 set clock_skew_limit 80
 set hold_margin 10
