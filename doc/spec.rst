@@ -19,6 +19,18 @@ The ports, the register map and every outcome that the switch core or the
 transmit block can observe are given in the interface document. This
 document gives the design behind them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cf7e97c, the last commit that changed ``rtl/``.
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and names it in its commit message. The outline at freeze,
+from the floorplan stage at 52% target utilization, is a die of 234.144 by
+348.840 um (81,679 um2) around a core of 229.824 by 344.520 um
+(79,179 um2), with 2.16 um between core and die on each side. Open misses at
+freeze are listed in ``signoff/pending``; the latency-run seeds that take 12
+cycles (``make latency-seeds``) are such a failing test.
+
 Data flow
 ---------
 
@@ -1013,9 +1025,10 @@ channels, where the builder leaves no buffer near), are then hung in groups,
 each through its own BUFx12, on the input net of an ungated tree buffer
 within 200 um. The net is chosen by a predicted arrival and corrected over
 six timed rounds, and each group ends on the net that brought it nearest
-the mean. The clock nets get a rule of double spacing at single width,
-because the kit's rules bar M5 to M7 widths at even multiples of the
-minimum. The builder gives each of the 600 clock gates a tree of its own,
+the mean. The clock nets run on M5 to M7 with the default rule: the kit's
+rules bar M5 to M7 widths at even multiples of the minimum, and with double
+spacing global routing of the macro field did not settle
+(``runs/route_first.rst``). The builder gives each of the 600 clock gates a tree of its own,
 clocks the gates 190 to 250 ps before their registers, and reaches its root
 194 ps after the port through three repeaters, so insertion reaches 678 ps
 and skew 98.5 ps at SS (437 ps and 77.5 ps at FF, ``runs/cts_hang.rst``).
@@ -1119,8 +1132,11 @@ The specification departs from the architecture plan in these places.
    * - A repeater per column on each write-bus bit, below the field
      - Left as one net, each bit's tree crossed between the columns over
        the macros
-   * - Clock rule of double spacing at single width
-     - The kit's rules bar M5 to M7 widths at even multiples of the minimum
+   * - Clock nets on M5 to M7 with the default width and spacing
+     - The kit's rules bar M5 to M7 widths at even multiples of the
+       minimum, and with double spacing, on all clock nets or on the trunk
+       alone, global routing of the macro field did not settle
+       (``runs/route_first.rst``)
 
 The read timing is the largest departure. The plan let a flit's segments
 become readable only in its decision cycle, with its reads avoiding the

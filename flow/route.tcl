@@ -1,40 +1,32 @@
-# Allium-RXD routing
+# Allium-RXD detailed routing
 source [file dirname [info script]]/setup.tcl
 source $repository/flow/settings.tcl
 # Routing runs alone, so it takes more threads than the other stages; the count is fixed so that runs repeat.
 set_thread_count 12
-read_db $build/cts.odb
+read_db $build/route_global.odb
 set ::clock_tree_built 1
 prepare_timing
 set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 
-# Route globally with the placement stage's layer reserves
-# Congestion is allowed, so that a route that still overflows goes on to detailed routing and shows its misses.
+# Take the global stage's layers and guides
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-$max_routing_layer 0.15
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion \
-    -congestion_iterations $congestion_iterations
-
-# Repair timing on the routed estimate
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70
-detailed_placement -max_displacement {20 20}
-check_placement
-global_route -start_incremental
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_incremental.rpt
-estimate_parasitics -global_routing
-foreach corner {ss ff} {
-    puts [format "Route: %s after global-route repair, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-        [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+# Recent builds keep the guides in the database; the stage's guide file serves where they are missing.
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} {
+        set guided 1
+        break
+    }
 }
+if {!$guided} {
+    read_guides $build/route_global.guide
+}
+puts "Route: guides from [expr {$guided ? {the database} : {the guide file}}]"
 
 # Route in detail on the global guides
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Check antennas
 # The kit's technology file states no antenna rules, so the check is kept only to show that nothing is judged.

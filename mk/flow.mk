@@ -12,7 +12,7 @@ FLOW_SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
 FLOW_RUN = FLOW_BUILD=$(FLOW_BUILD) RTL_FILES="$(RTL_FILES)" DESKEW_DEPTH=$(DESKEW_DEPTH)
 
-.PHONY: synth floorplan scan gplace resize place cts clock-report groute route final gds picture flow-clean FORCE
+.PHONY: synth floorplan scan gplace resize place cts clock-report groute route-global route final gds picture flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -22,6 +22,7 @@ resize: $(FLOW_BUILD)/resize.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
+route-global: $(FLOW_BUILD)/route_global.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final/allium_rxd.odb
 gds: $(FLOW_BUILD)/final/allium_rxd.gds
@@ -42,7 +43,8 @@ $(FLOW_BUILD)/resize.inputs: flow/resize.tcl flow/scan_enable_tree.tcl $(FLOW_CO
 $(FLOW_BUILD)/place.inputs: flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/resize.odb
 $(FLOW_BUILD)/cts.inputs: flow/cts.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/groute.inputs: flow/groute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb
-$(FLOW_BUILD)/route.inputs: flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/route_global.inputs: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/route.inputs: flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_global.odb
 $(FLOW_BUILD)/final.inputs: flow/final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/gds.inputs: flow/gds.sh $(FLOW_BUILD)/final/allium_rxd.odb
 $(FLOW_BUILD)/views.inputs: flow/views.tcl $(FLOW_SDC) $(FLOW_BUILD)/final/allium_rxd.odb
@@ -87,6 +89,9 @@ clock-report: $(FLOW_BUILD)/cts.odb
 # The congestion map needs the GUI's renderer, which runs off screen.
 $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.inputs
 	$(call flow_stage,groute,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/groute.tcl)
+
+$(FLOW_BUILD)/route_global.odb: $(FLOW_BUILD)/route_global.inputs
+	$(call flow_stage,route_global,$(OPENROAD) -no_init -exit flow/route_global.tcl)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)

@@ -100,3 +100,16 @@ Insertion and skew at SS still miss the specification's limits; the
 builder's tree reaches the root 194 ps after the port through three
 repeaters and pads the gated and ungated branches with delay buffers. Both
 are open (``signoff/pending``).
+
+Noticed
+-------
+
+About 8,100 of the 10,614 hold buffers lie in the 20 um strip along the
+west edge, on the lane inputs: ``lane0_data[113]`` carries eight BUFx2 in
+a row. Its hold path at SS (read on this database after repair) starts from
+the reference port register ``u_bank_alloc.g_row[16].group_q[0]`` at
+566 ps (early, with 5% OCV) and ends at ``u_deskew.lane_data_q[113]``,
+clocked at 732 ps (late): the lane registers' clock arrives about 100 ps
+after the reference register's, and the derate on about 620 ps of
+insertion adds about 60 ps more. A shorter tree, or lane registers clocked
+at the reference register's time, would remove most of them.

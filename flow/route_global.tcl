@@ -1,0 +1,36 @@
+# Allium-RXD global routing and repair on the routed estimate
+source [file dirname [info script]]/setup.tcl
+source $repository/flow/settings.tcl
+# Routing runs alone, so it takes more threads than the other stages; the count is fixed so that runs repeat.
+set_thread_count 12
+read_db $build/cts.odb
+set ::clock_tree_built 1
+prepare_timing
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# Route globally with the placement stage's layer reserves
+# Congestion is allowed, so that a route that still overflows goes on to detailed routing and shows its misses.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$max_routing_layer 0.15
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion \
+    -congestion_iterations $congestion_iterations
+
+# Repair timing on the routed estimate
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+detailed_placement -max_displacement {20 20}
+check_placement
+global_route -start_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_incremental.rpt
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    puts [format "Route: %s after global-route repair, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+
+write_db $build/route_global.odb
+write_guides $build/route_global.guide
