@@ -119,8 +119,12 @@ tree.
        input meets its hold
      - Clock tree run, with the skew and insertion script over all clock
        pins and hold at FF on the macro inputs. Run: the stock builder's
-       tree misses, 753 ps and 165 ps at SS, and leaves -23.4 ps of hold at
-       a macro input at FF (``runs/cts_stock.rst``). Open
+       tree missed, 753 ps and 165 ps at SS, and left -23.4 ps of hold at
+       a macro input at FF (``runs/cts_stock.rst``). With the macros hung
+       by timed rounds (``runs/cts_hang.rst``) they arrive within -32.6 to
+       +25.6 ps of the registers' mean at SS, the worst macro input holds
+       with 8.7 ps to spare at FF after repair, and skew is 98.5 ps at SS
+       and 77.5 ps at FF, so the skew limit is still missed at SS. Open
    * - S1
      - A row that starts in column 1 and closes short after three segments in
        each column holds six. With seven credits per row, a flit within its

@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. WNS and TNS are setup slack at
 SS with 5% OCV and 30 ps uncertainty, hold is the worst hold slack at FF,
-both before the clock tree with ideal clocks. Overflow is the global
-router's count of overflowed edges. Area is standard-cell area without the
+with ideal clocks before the clock tree and with the built tree from
+``cts-stock`` on. Overflow is the global router's count of overflowed
+edges. Area is standard-cell area without the
 macros (24,897.6 um2). A dash means the stage did not produce the figure.
 
 .. list-table::
@@ -94,6 +95,25 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - -
      - -
 
+   * - ``cts-hang``
+     - bee80c6
+     - clock tree and repair
+     - -71.8
+     - -0.085
+     - 7.3
+     - -
+     - -
+     - -
+   * - ``route-first`` (global)
+     - 4cecc40
+     - global route and repair after the tree
+     - -5.6
+     - -
+     - 10.0
+     - 0
+     - -
+     - -
+
 Records
 -------
 
@@ -104,3 +124,5 @@ Records
 * ``bench_latency.rst``: the segment latency on back-to-back pairs
 * ``groute_channels34.rst``: the global route without overflow, and the floorplan changes that it took
 * ``cts_stock.rst``: the clock tree from the stock builder, which misses insertion and skew
+* ``cts_hang.rst``: scan stitched by clock gate and late sinks hung by timed rounds; hold buffers halved
+* ``route_first.rst``: the clock rule that kept global routing from settling, and the first detailed route
