@@ -61,3 +61,45 @@ database, gave the same 127,197 instances with the same cells, locations
 and connections as the database that was routed, and no net with a rule.
 Five cells (two logic cells, three hold buffers) differ in mirroring, which
 ``optimize_mirroring`` chose differently between the two runs.
+
+Repair at global route
+----------------------
+
+Setup repair took the routed estimate from -150.2 ps to -7.8 ps; hold repair
+then found 1,986 endpoints (worst -35.5 ps at a macro address input), added
+2,253 hold buffers in 25 minutes on one thread, and the stage ended::
+
+    Route: ss after global-route repair, setup WNS -5.6 ps, hold WNS 10.3 ps
+    Route: ff after global-route repair, setup WNS 150.6 ps, hold WNS 10.0 ps
+
+The first run of the stage lost this work: its detailed router refused the
+layer options (``DRT-0509 -bottom_routing_layer is deprecated``) and the
+stage had saved no database. Routing is now two stages, ``route-global``
+(``route_global.odb``) and ``route``.
+
+Detailed route
+--------------
+
+``make route`` (commit 4cecc40), 12 threads, 3 hours 22 minutes elapsed.
+Violations after each of the router's passes::
+
+    72449 21621 19739 6327 4352 3519 2938 2420 2142 1924 1473 1356 1116
+    992 828 770 614 2455 735 518 368
+
+and at the end::
+
+    [INFO ANT-0002] Found 0 net violations.
+    Route: 368 violations after detailed routing
+
+by type, from ``build/flow/reports/route_drc.rpt``::
+
+    217 Lef58EolKeepOut
+     59 Lef58SpacingEndOfLine
+     53 Short
+     26 Metal Spacing
+     12 Lef58CutSpacingTable
+      1 Cut Short
+
+Fill and GDS followed (``make final gds``, 50 s and 24 s). The 368 markers
+are left for an ECO pass on the routed database; the sign-off run on this
+layout is recorded in ``runs/signoff_first.rst``.
