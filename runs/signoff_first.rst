@@ -7,7 +7,7 @@ both modes, SS and FF, started 10:13 and still running when this record was
 written. The command's own lines so far::
 
     PASS  lock, size, structure, bench, design, coverage, equiv, crossings,
-          mutants, gatesim (22 of 22), rtl, grid, placement, macros
+          mutants, gatesim (22 of 22), rtl, grid, placement, macros, power
     N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
     FAIL  drc          3 of 7 items passed, 798 s
             fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm' at (66.08, 182.75) ...
@@ -42,5 +42,8 @@ Diagnosis
   inputs.
 
 Every failing check is listed in ``signoff/pending``. Checks that had not
-printed a verdict when this record was written (timing groups, power, IR,
-routing, goals, record) are not judged here.
+printed a verdict when the session's time ran out (slack, clocks,
+electrical, sdc, constrained, exceptions, corners, parasitics, IR, routing,
+goals, record) are not judged here, and no verdict line or
+``runs/signoff.csv`` was written; the timing figures above are read from
+the run's own reports, not from its verdict.
