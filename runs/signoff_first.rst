@@ -7,7 +7,15 @@ both modes, SS and FF, started 10:13 and still running when this record was
 written. The command's own lines so far::
 
     PASS  lock, size, structure, bench, design, coverage, equiv, crossings,
-          mutants, gatesim (22 of 22), rtl, grid, placement, macros, power
+          mutants, gatesim (22 of 22), rtl, grid, placement, macros, power,
+          corners
+    FAIL  electrical   7 of 13 items passed: slew/func/SS 1517 pins over, worst
+          write_bus_c1_1969_repeater/A 0.62 ns (at most 0.32); TT 206, FF 32
+    FAIL  slack        39 of 42 items passed
+            fail setup/func/SS: -0.089285 ns, g_group[3].u_bank_group.read_out_q$_SDFF_PP0_/QN
+            to u_read_xbar.g_port[0].output_q[411]$_DFF_P_/D; 581 of 44624 endpoints miss
+            fail hold/func/FF and hold/shift/FF: -0.007601 ns, g_group[1].u_bank_group.select_q$_DFFE_PP_/QN
+            to u_sideband.sb_cfg_error$_SDFFE_PP0P_/SI; 48 endpoints miss
     N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
     FAIL  drc          3 of 7 items passed, 798 s
             fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm' at (66.08, 182.75) ...
@@ -35,15 +43,16 @@ Diagnosis
   (368 violations, 53 of them shorts, ``runs/route_first.rst``), mostly in
   the channels of the macro field. They need an ECO pass of the router on
   the routed database.
-- Setup at SS: the read crossbar's output clock gates, whose enables come
-  from ``segN_ready`` and whose clock arrives 245 ps before their
-  registers, as after the clock tree.
+- Setup at SS: the command reports -89.3 ps from
+  ``g_group[3].u_bank_group.read_out_q`` to
+  ``u_read_xbar.g_port[0].output_q[411]`` (the read chain of column 0), 581
+  of 44,624 endpoints. Hold at FF: -7.6 ps on a shift link into
+  ``u_sideband.sb_cfg_error``, 48 endpoints, in both modes.
 - Slew: the write-bus repeaters below the field drive long rows of macro
   inputs.
 
 Every failing check is listed in ``signoff/pending``. Checks that had not
-printed a verdict when the session's time ran out (slack, clocks,
-electrical, sdc, constrained, exceptions, corners, parasitics, IR, routing,
-goals, record) are not judged here, and no verdict line or
+printed a verdict when the session's time ran out (clocks, sdc,
+constrained, exceptions, parasitics, IR, routing, goals, record) are not judged here, and no verdict line or
 ``runs/signoff.csv`` was written; the timing figures above are read from
 the run's own reports, not from its verdict.
