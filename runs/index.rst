@@ -113,6 +113,15 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - ``signoff-full``
+     - 4cecc40
+     - sign-off of the detailed route (extracted, 5% OCV)
+     - -89.3
+     - -14.9
+     - -7.6
+     - -
+     - 14 (deck, sampled); 51 shorts
+     - 19,191
 
 Records
 -------
@@ -126,3 +135,5 @@ Records
 * ``cts_stock.rst``: the clock tree from the stock builder, which misses insertion and skew
 * ``cts_hang.rst``: scan stitched by clock gate and late sinks hung by timed rounds; hold buffers halved
 * ``route_first.rst``: the clock rule that kept global routing from settling, and the first detailed route
+* ``signoff_first.rst``: the first sign-off run, cut short by the end of its session
+* ``signoff_full.rst``: the whole sign-off run of the routed layout, with ``runs/signoff.csv``
