@@ -36,6 +36,10 @@ set congestion_iterations 15
 # The router's own default is 64 passes; 20 bound a route that starts from overflow.
 set route_iterations 20
 
+# ECO on the routed database
+# Threads are fixed so that runs repeat.
+set eco_threads 12
+
 # Clock tree
 set clock_layers M5-M7
 set clock_wire_layer M5

@@ -12,7 +12,7 @@ FLOW_SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
 FLOW_RUN = FLOW_BUILD=$(FLOW_BUILD) RTL_FILES="$(RTL_FILES)" DESKEW_DEPTH=$(DESKEW_DEPTH)
 
-.PHONY: synth floorplan scan gplace resize place cts clock-report groute route-global route final gds picture flow-clean FORCE
+.PHONY: synth floorplan scan gplace resize place cts clock-report groute route-global route route-eco final gds picture flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -24,6 +24,7 @@ cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 route-global: $(FLOW_BUILD)/route_global.odb
 route: $(FLOW_BUILD)/route.odb
+route-eco: $(FLOW_BUILD)/route_eco.odb
 final: $(FLOW_BUILD)/final/allium_rxd.odb
 gds: $(FLOW_BUILD)/final/allium_rxd.gds
 views: $(FLOW_BUILD)/views/allium_rxd_ff.lib
@@ -45,7 +46,8 @@ $(FLOW_BUILD)/cts.inputs: flow/cts.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/groute.inputs: flow/groute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route_global.inputs: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.inputs: flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_global.odb
-$(FLOW_BUILD)/final.inputs: flow/final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/route_eco.inputs: flow/route_eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/final.inputs: flow/final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_eco.odb
 $(FLOW_BUILD)/gds.inputs: flow/gds.sh $(FLOW_BUILD)/final/allium_rxd.odb
 $(FLOW_BUILD)/views.inputs: flow/views.tcl $(FLOW_SDC) $(FLOW_BUILD)/final/allium_rxd.odb
 
@@ -95,6 +97,9 @@ $(FLOW_BUILD)/route_global.odb: $(FLOW_BUILD)/route_global.inputs
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route_eco.inputs
+	$(call flow_stage,route_eco,$(OPENROAD) -no_init -exit flow/route_eco.tcl)
 
 $(FLOW_BUILD)/final/allium_rxd.odb: $(FLOW_BUILD)/final.inputs
 	$(call flow_stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)

@@ -122,6 +122,15 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - -
      - 14 (deck, sampled); 51 shorts
      - 19,191
+   * - ``route-eco``
+     - this commit
+     - flavour swaps on the extracted detailed route
+     - -56.2
+     - -0.18
+     - -12.7
+     - -
+     - -
+     - 19,191
 
 Records
 -------
@@ -137,3 +146,4 @@ Records
 * ``route_first.rst``: the clock rule that kept global routing from settling, and the first detailed route
 * ``signoff_first.rst``: the first sign-off run, cut short by the end of its session
 * ``signoff_full.rst``: the whole sign-off run of the routed layout, with ``runs/signoff.csv``
+* ``route_eco.rst``: the ECO stage on the routed database: a full repair whose reroute failed, and the flavour swaps that landed
