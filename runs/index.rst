@@ -123,7 +123,7 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 14 (deck, sampled); 51 shorts
      - 19,191
    * - ``route-eco``
-     - this commit
+     - b334b23
      - flavour swaps on the extracted detailed route
      - -56.2
      - -0.18
