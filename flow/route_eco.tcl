@@ -33,6 +33,23 @@ proc report_state {label} {
 }
 report_state before
 
+# Keep the paths into the macros as they are
+# Their 50 ps hold needs the delay they have: a first run that swapped freely sped up the address registers
+# and buffers ahead of group 4's macros, and sign-off read hold at their address pins fall to -48.8 ps at FF.
+set macro_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ne "clk"} {
+                lappend macro_inputs $pin
+            }
+        }
+    }
+}
+set held [get_fanin -to $macro_inputs -flat -only_cells]
+set_dont_touch $held
+puts "ECO: [llength $held] cells ahead of [llength $macro_inputs] macro inputs are held"
+
 # Swap flavours on the failing paths
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -44,6 +61,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+unset_dont_touch $held
 
 # Stop unless every change is a flavour swap in place
 set swapped 0

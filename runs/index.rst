@@ -123,11 +123,11 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 14 (deck, sampled); 51 shorts
      - 19,191
    * - ``route-eco``
-     - b334b23
-     - flavour swaps on the extracted detailed route
-     - -56.2
-     - -0.18
-     - -12.7
+     - NEWCOMMIT
+     - flavour swaps on the detailed route (sign-off slack only)
+     - -53.1
+     - -0.19
+     - -28.6
      - -
      - -
      - 19,191
