@@ -123,7 +123,7 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 14 (deck, sampled); 51 shorts
      - 19,191
    * - ``route-eco``
-     - NEWCOMMIT
+     - 01f4154
      - flavour swaps on the detailed route (sign-off slack only)
      - -53.1
      - -0.19
