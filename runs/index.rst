@@ -230,6 +230,16 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0
      - 140 (router, after passes 23 and 24)
      - -
+   * - ``groute-m2reserve``
+     - 386fe25 and a trial change
+     - global route and its repairs on the tree of ``route-rb4``, half of
+       M2 kept free (``runs/groute_m2reserve.rst``); not kept
+     - -44.5 (global route)
+     - -0.36 (global route)
+     - -0.2 (global route)
+     - 0
+     - -
+     - -
    * - ``revb-eco``
      - 0b1b32a
      - revision B ECO to global route; 812 changed nets without a detailed
