@@ -1,5 +1,5 @@
-Global-route trial: half of M2 kept for pin access
-=================================================
+Global-route trials: M2 reserve and channel mouths
+==================================================
 
 Run ``groute-m2reserve``: ``flow/route_global.tcl`` and
 ``flow/route_repair.tcl`` of commit 386fe25, 12 threads, on the clock-tree
@@ -134,3 +134,55 @@ The next placement should keep the mouths below a density that leaves room
 for the repairs' buffers (a partial blockage over each mouth, and the
 channel buses' repeaters spread along the channel), before the layer
 reserve is judged again on a detailed route.
+
+Second trial: partial blockages over the mouths
+-----------------------------------------------
+
+Run ``place-mouths``: the flow of commit d8cd503 from global placement to
+the second repair at global route (``make route-repair`` in a scratch build
+folder, the floorplan and scan databases of ``route-rb4``, global-route
+stages at 12 threads, pinned to 7 cores), with one change and the stock M2
+reserve of 0.25. Global placement gets a partial blockage over the 15 um of
+the band below each channel's mouth, the channel's width, with a maximum
+density of 50% (``odb::dbBlockage`` with ``setMaxDensity``; the placer fills
+the other half of the sites with dummy cells). The blockages are removed
+with the channel blockages after global placement. The change is not on
+the main line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``route-rb4``
+     - ``place-mouths``
+   * - Cell area, 10 um below channel 0 / channel 1, after placement
+     - 83% / -
+     - 65% / -
+   * - The same after the second repair
+     - 88% / 79%
+     - 71% / 53%
+   * - Global-route overflow, wire length, vias
+     - 0, 2,157,664 um, 1,146,248
+     - 0, 2,162,843 um, 1,153,766
+   * - First repair: setup WNS at SS, hold WNS at FF (ps)
+     - -92.4, +3.8
+     - -58.5, -9.8
+   * - Second repair: setup at SS before legalization (ps)
+     - not logged
+     - +15.0 (all endpoints repaired)
+   * - Second repair: setup WNS at SS, hold WNS at FF (ps)
+     - -15.7, -3.1
+     - -75.8, -0.8
+   * - Second repair: buffers, hold buffers, largest move
+     - 719, 237, 29.7 um
+     - 790, 281, 37.0 um
+
+The mouths kept room for the repairs, but legalization still moved cells
+up to 37 um and took setup from +15.0 to -75.8 ps. The cells that
+legalization moves furthest are therefore not only in the mouths; the
+density map of ``groute-m2reserve`` also shows a full column along the
+west edge, where the hold buffers of the lane inputs stand. The next step
+is to log each cell that legalization moves more than a few microns, with
+its place and its path's slack, before any further placement change is
+judged.

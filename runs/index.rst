@@ -240,6 +240,17 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - ``place-mouths``
+     - d8cd503 and a trial change
+     - global placement to the second repair at global route, with partial
+       blockages below the channel mouths (``runs/groute_m2reserve.rst``);
+       not kept
+     - -75.8 (global route)
+     - -0.30 (global route)
+     - -0.8 (global route)
+     - 0
+     - -
+     - -
    * - ``revb-eco``
      - 0b1b32a
      - revision B ECO to global route; 812 changed nets without a detailed
