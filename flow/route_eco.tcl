@@ -86,9 +86,17 @@ foreach net [$block getNets] {
 # New nets have no parasitics until they are routed, so the resizer falls back to Liberty's wire load (EST-0027).
 # Slew and capacitance keep a margin below the limits, since a rerouted net comes out longer than its estimate.
 # Buffers are not removed, since the router's pin-access update in this session crashed on a removed buffer.
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
-repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+# A repair that stops leaves the router's result in place (route-rb5: RSZ-0074, a net whose global route reached
+# two of its three pins).
+set repaired [catch {
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+    repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+} message]
+if {$repaired != 0} {
+    keep_router_result "the repair stopped ($message)"
+    return
+}
 report_state repaired
 
 # Legalize only new and resized cells, with every other cell locked where it stands

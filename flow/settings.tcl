@@ -39,11 +39,11 @@ set max_routing_layer M7
 set congestion_iterations 15
 
 # Detailed routing
-# Seventeen passes bound the route to about two hours. In route-rb4 the passes counted from 0 left 282, 240 and
-# 227 after passes 14 to 16; pass 17 rose to 2,219 and took 48 minutes, and pass 19 still left 499. Later passes
-# took about 10 minutes each and removed a tenth to a fifth of what was left (220, 171, 154 after passes 20 to
-# 22), so the rest is fixed at its cause and by the repair's second route in the same session.
-set route_iterations 17
+# The router runs passes 0 to this number, so 16 ends on pass 16, within about two hours. In route-rb4 and
+# route-rb5 the passes left 282, 240 and 227 after passes 14 to 16, and pass 17 rose to 2,219. Later passes took
+# about 10 minutes each and removed a tenth to a fifth of what was left (220, 171, 154 after passes 20 to 22 in
+# route-rb4), so the rest is fixed at its cause and by the repair's second route in the same session.
+set route_iterations 16
 
 # ECO on the routed database
 # Threads are fixed so that runs repeat.
