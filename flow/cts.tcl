@@ -10,9 +10,8 @@ file mkdir $reports
 set cells_placed [llength [$block getInsts]]
 
 # Tree settings
-# Each clock gate is cloned so that one gate drives at most this many flops, and ungated flops get leaf
-# buffers of the same fanout. ICGx5 keeps the leaf slew near 45 ps at SS.
-set clock_leaf_fanout 16
+# The leaf fanout (clock_leaf_fanout) is in flow/settings.tcl, since the revision B ECO hangs its flops on leaves
+# with room. ICGx5 keeps the leaf slew near 45 ps at SS.
 set clock_leaf_gate ICGx5_ASAP7_75t_L
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_leaf_span 60

@@ -301,7 +301,7 @@ foreach inst $new_cells {
 puts [format "ECO: %d new cells legalized, at most %.1f um from their targets" [llength $new_cells] $far]
 
 # Hang each new flop on the nearest leaf of its own clock that has room
-# A leaf takes at most the tree's cluster size of sinks, so that its slew and skew stay as built.
+# A leaf takes at most the tree's leaf fanout of sinks, so that its slew and skew stay as built.
 proc clock_root {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -344,7 +344,7 @@ foreach entry $new_flops {
     }
     set chosen ""
     foreach candidate [lsort -real -index 0 $ranked] {
-        if {[lindex $candidate 1] < $clock_cluster_size} {
+        if {[lindex $candidate 1] < $clock_leaf_fanout} {
             set chosen $candidate
             break
         }

@@ -7,11 +7,14 @@ set ::env(EXTRACT_ODB) $build/route_drt.odb
 set ::env(EXTRACT_SPEF) $build/route_drt.spef
 exec [info nameofexecutable] -no_init -exit $repository/flow/extract.tcl > $build/logs/route_extract.log 2>@1
 
-# Load the extraction over the global-route estimate
-# Without the estimate in place first, the resizer's first disconnect crashes in the global router in this
-# session.
+# Load the extraction over a placement estimate
+# Without an estimate in place first, the resizer's first disconnect crashes in the global router in this
+# session. The global-route estimate stopped repair_design with RSZ-0074 in route-rb5, on a net whose stored
+# route reached two of its three pins; on the same database the placement estimate let repair_design and
+# repair_timing run (scratch session: setup at SS -57.7 to +0.5 ps). Nets that the repair makes have no
+# extraction and take the estimate.
 source $repository/flow/layer_rc.tcl
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {ss ff} {
     read_spef -corner $corner $build/route_drt.spef
 }

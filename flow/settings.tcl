@@ -55,5 +55,8 @@ set clock_layers M6-M7
 set clock_wire_layer M6
 set clock_insertion_limit 350
 set clock_skew_limit 80
+# Each clock gate is cloned so that one gate drives at most this many flops, and ungated flops get leaf buffers
+# of the same fanout.
+set clock_leaf_fanout 16
 set hold_margin 10
 set hold_cells {HB*_ASAP7_75t_L}
