@@ -306,9 +306,9 @@ Routing layers, pins and keep-outs
 ----------------------------------
 
 Inside the block, signals route on M2 to M7 and the clock nets on M5 to M7.
-The grid takes M1 and M2 rails along the rows, M5 straps every 10.8 um, via
-stacks through M6 and M7, and a mesh of 1.6 um straps every 28.8 um on M8
-and M9. The abstract therefore obstructs M1 to M9 over the whole outline,
+The grid takes M1 and M2 rails along the rows, M5 straps (pairs every
+9.318 um over the cell rows and every 10.8 um over the macros), via stacks
+through M6 and M7, and a mesh of 1.6 um straps every 14.4 um on M8 and M9. The abstract therefore obstructs M1 to M9 over the whole outline,
 and the top can route nothing across the block.
 
 Signal pins lie on the die edge and reach 0.4 um into the outline. They

@@ -1091,12 +1091,13 @@ into the channels.
      - 0.54 um
      - 27.9 ohm/um, both layers
    * - Rail vias
-     - V2, V3 and V4 with 8, 6 and 5 cuts, at each rail and M5 crossing
-     - 10.25 um
-     - 7.4 ohm
+     - V2, V3 and V4 with 2 cuts each (two columns), at each rail and M5
+       crossing
+     - 9.318 um
+     - 23.1 ohm
    * - Cell straps
      - M5, 0.312 um, four pairs in each channel
-     - 10.25 um
+     - 9.318 um
      - 1.48 ohm/um
    * - Macro straps
      - M5, 0.312 um, three pairs over each macro's M4 supply pins
@@ -1213,9 +1214,19 @@ landing of a stack keeps four rows of cuts at 0.12 um pitch, 0.414 um tall,
 under the deck's largest M6 width of 0.64 um (rule M6.W.2). A 1.6 um M8
 strap over a full stack would exceed it. The strap width of 0.312 um is
 13 times the minimum width, because the deck bars even multiples (rule
-M5.W.3). The cell straps are placed from the channels: the pitch is a
-tenth of the distance between the two channels, 10.25 um, and four pairs
-stand in each channel 1.3 um from both macro edges. The channel cells at
+M5.W.3). The cell straps are placed from the channels: the pitch is an
+eleventh of the distance between the two channels, 9.318 um, and four pairs
+stand in each channel 2.7 um from both macro edges, inside the channel
+rows, which begin 2.5 um from the edges. At a tenth of that distance
+(10.25 um) the outer pairs stood 1.3 um from the edges, outside the rows,
+and fed no rail in the channel: the row ends beside the macros were fed
+over 9 um of rail, and run ``route-rb5`` read 3.47% on VDD and 3.77% on VSS
+there. The same routed layout with only its grid replaced by this one read
+1.89% and 2.20% (``runs/route_rb5.rst``). The rail stacks have two columns
+of cuts, so that their M3 and M4 pads are 0.08 um wide rather than 0.288 um;
+that costs about 0.15 points of drop on that layout (1.73% and 2.02% with
+full-width stacks at the new pitch). The budget table above was worked for
+the earlier pitch and full-width stacks. The channel cells at
 the macro edges are no longer fed over 10 um of rail, and both channels
 get the same straps.
 
