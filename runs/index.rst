@@ -251,6 +251,18 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - ``route-rb5``
+     - d8cd503
+     - detailed route of ``route-rb4``'s second repair, passes 0 to 17;
+       the repair in its session stopped (RSZ-0074); final, GDS, views and
+       the whole sign-off run by hand on the router's result
+       (``runs/route_rb5.rst``)
+     - -57.7 (sign-off)
+     - -0.90 (sign-off)
+     - -5.4 (sign-off)
+     - 0
+     - 2,224 (router), 124 (deck, sampled)
+     - 18,816.9
    * - ``revb-eco``
      - 0b1b32a
      - revision B ECO to global route; 812 changed nets without a detailed

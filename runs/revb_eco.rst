@@ -199,3 +199,33 @@ What failed or was not checked
   layout; ``make scan-sim`` above covers the chains.
 - The whole sign-off run (``make signoff`` order, about 90 minutes) was not
   made.
+
+On the base of route-rb5
+------------------------
+
+``make revb-eco revb-route revb-gds`` at commit af1437a (4 threads), on the
+final database of ``route-rb5`` (the router's own result with 2,224
+violations, ``runs/route_rb5.rst``), with the base's final files marked old
+(``make -o``) so that the base was not routed again. The stage first
+stopped on a setting that the clock-tree rework had removed
+(``clock_cluster_size``); the new flops now hang on leaves with fewer than
+the tree's leaf fanout of 16 sinks (af1437a). The flow's lines::
+
+    ECO: patch of 10 flops, 351 gates, 89 endpoints
+    ECO: 351 gates and 11 tap inverters added
+    ECO: 276 gates swept
+    ECO: 372 new cells legalized, at most 15.3 um from their targets
+    ECO: repair resized 7 base cells
+    ECO: after repair, ss setup WNS -30.7 ps, hold WNS -1.4 ps
+    ECO: after repair, ff setup WNS 98.0 ps, hold WNS -59.0 ps
+    cells moved 2
+    Route: 786 nets with guides
+    route: DRT-1231 at g_group\[6\].u_bank_group.g_tag\[10\].row_q\[3\]$_DFF_P_, 5 of its nets to route again (attempt 1)
+    [INFO DRT-0199]   Number of violations = 9194.
+
+(The setup and hold figures are the flow's placement estimate.) The retry
+of ``flow/route_retry.tcl`` took the router past DRT-1231. After its pass
+0 the router held 9,194 violations, most of them the base's own knots at
+the macro pin fields, and in pass 1 the machine's out-of-memory handler
+killed it (23.5 GB) while the base's sign-off run and two drop measurements
+held the rest of the memory. No revision B layout was written.
