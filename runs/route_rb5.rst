@@ -40,7 +40,13 @@ of the edge and y = 177 to 190 um, on every layer from M2 to M7
 V3 and V4). The other large group, 178 M3 shorts against VDD and VSS,
 lies on the strap columns at x = 64.0 and 84.1 um between y = 145 and
 152 um, on the M3 pads of the rail stacks. The west-facing pin fields of
-the ``R0`` macros (x = 96.23 and 198.73 um) hold almost none.
+the ``R0`` macros (x = 96.23 and 198.73 um) hold almost none. In the
+macro's LEF the 256 ``wd_in`` pins lie 16 to 32 um above its lower edge
+(``rd_out`` 0 to 13 um, ``addr_in`` 36 to 40 um), so the knots are the write
+data pins of the lowest group of each column, y = 172 to 188 um, where the
+write-bus bits of the low macros, whose repeaters fill the mouth from its
+west end (``flow/write_bus.tcl``), enter the channel beside the pins of the
+first group that they serve. This was read, not yet tested by a change.
 
 Repair in the route session
 ---------------------------
