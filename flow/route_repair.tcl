@@ -39,8 +39,11 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 global_route -start_incremental
+source $repository/flow/moves.tcl
+set locations [record_locations]
 detailed_placement -max_displacement {20 20}
 check_placement
+report_moves $locations $reports/route_repair_moves.txt 5.0
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_repair_incremental.rpt
 estimate_parasitics -global_routing
 report_state after
