@@ -197,8 +197,8 @@ The worst points moved from the channel row ends to the band's cells at
 (58.8, 154.7) um and a clock driver at (25.3, 250.0) um.
 
 The flow of commit 8b191f2 with this grid was then run from the floorplan
-to the first repair at global route (``make route-repair``, 12 threads,
-stopped there by the end of the session). Global routing gave M3 1,998,662
+to the first repair at global route (``make route-repair``, 12 threads;
+its second repair was still running when this was written). Global routing gave M3 1,998,662
 tracks of capacity against 1,942,860 with the full-width stacks (+2.9%),
 and no overflowed edge. After the first repair and its legalization (33.8
 um largest move) the flow read -99.2 ps setup at SS and -13.8 ps hold at FF
