@@ -1046,6 +1046,18 @@ end-of-line keep-outs and shorts on M2 and M4 within 6 um of the low macros'
 pin edges in groups 0 and 4 (``runs/route_first.rst``), where the write-bus
 repeaters and hold cells packed against the pins.
 
+The channel cells fill their rows at half density from the macro edges:
+each cell is followed by a gap of its own width, and no cell covers a tap
+or a strap pair with its rail stacks. Packed solid, the cells of the low
+macros' write-data pins in groups 0 and 4 held about 50 signal pins per
+square micron in the first 4 um of the rows, with the low macros' write-bus
+bits running north over them from the mouth, and the detailed route of run
+``route-rb5`` left about 2,000 of its 2,219 violations there
+(``runs/route_rb5.rst``). The high macros' cells, which the taps inside
+their rows had spread to about 45%, held almost none. At half density a
+group's write-data cells take about 9 um of each row beside the low macro
+and as much beside the high one, and the channel keeps 29 um of row.
+
 Each column's read bus is an OR chain of 512 wires that runs in its
 channels. Each group ORs its gated read onto the output of the group north of
 it, and synthesis keeps the chain's links as they are written, so that the

@@ -95,8 +95,20 @@ dict for {group macros} $channel_macros {
     set y_high [tcl::mathfunc::max {*}$top]
     lappend channel_boxes [list $x_low $y_low $x_high $y_high]
 
-    # Find the free span of each row, past the pin clearance and the taps at its ends
+    # Find the free span of each row past the pin clearance, and what the cells must not cover in it
+    # The taps and the M5 strap pairs with their rail stacks are kept clear: a stack's M3 and M4 pads at every
+    # rail close the tracks that the cells beside it need to reach their pins.
     set clearance [expr {round($macro_pin_clearance * $dbu)}]
+    set strap_spans {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+                if {[$wire xMax] <= $x_low || [$wire xMin] >= $x_high || [$wire yMax] <= $y_low || [$wire yMin] >= $y_high} continue
+                lappend strap_spans [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
     set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -105,12 +117,12 @@ dict for {group macros} $channel_macros {
         set end [expr {min([$box xMax], $x_high - $clearance)}]
         lappend rows [list [$box yMin] [$row getOrient] $start $end [$box xMin]]
     }
-    set taps [dict create]
+    set obstacles [dict create]
     foreach inst [$block getInsts] {
         if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMin] < $y_low || [$box yMax] > $y_high} continue
-        dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+        dict lappend obstacles [$box yMin] [list [$box xMin] [$box xMax]]
     }
     set left_cursor [dict create]
     set right_cursor [dict create]
@@ -118,11 +130,7 @@ dict for {group macros} $channel_macros {
     set row_origin [dict create]
     foreach row $rows {
         lassign $row y orient start end origin
-        foreach tap [expr {[dict exists $taps $y] ? [dict get $taps $y] : {}}] {
-            lassign $tap tap_low tap_high
-            if {$tap_low - $start < $x_middle - $tap_low} { set start [expr {max($start, $tap_high)}] }
-            if {$end - $tap_high < $tap_high - $x_middle} { set end [expr {min($end, $tap_low)}] }
-        }
+        dict lappend obstacles $y {*}$strap_spans
         dict set left_cursor $y [expr {$origin + (($start - $origin + $site_dbu - 1) / $site_dbu) * $site_dbu}]
         dict set right_cursor $y $end
         dict set row_orient $y $orient
@@ -198,20 +206,40 @@ dict for {group macros} $channel_macros {
         }
         lassign $entry inst y side
         set width [[$inst getMaster] getWidth]
+        set gap [expr {int(ceil($width * (1.0 / $channel_cell_density - 1) / $site_dbu)) * $site_dbu}]
         set order [lsort -integer -index 1 [lmap row_y $row_ys {list $row_y [expr {abs($row_y - $y)}]}]]
         set done 0
         foreach candidate $order {
             set row_y [lindex $candidate 0]
             set low [dict get $left_cursor $row_y]
             set high [dict get $right_cursor $row_y]
-            if {$high - $low < $width} continue
+            set origin [dict get $row_origin $row_y]
+            set row_obstacles [expr {[dict exists $obstacles $row_y] ? [dict get $obstacles $row_y] : {}}]
             if {$side eq "right"} {
-                set origin [dict get $row_origin $row_y]
                 set x [expr {$origin + (($high - $width - $origin) / $site_dbu) * $site_dbu}]
-                dict set right_cursor $row_y $x
             } else {
                 set x $low
-                dict set left_cursor $row_y [expr {$low + $width}]
+            }
+            # Step past the obstacles, away from the cell's macro edge
+            set moved 1
+            while {$moved} {
+                set moved 0
+                foreach obstacle $row_obstacles {
+                    lassign $obstacle obstacle_low obstacle_high
+                    if {$x >= $obstacle_high || $x + $width <= $obstacle_low} continue
+                    if {$side eq "right"} {
+                        set x [expr {$origin + int(floor(double($obstacle_low - $width - $origin) / $site_dbu)) * $site_dbu}]
+                    } else {
+                        set x [expr {$origin + (($obstacle_high - $origin + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+                    }
+                    set moved 1
+                }
+            }
+            if {$x < $low || $x + $width > $high} continue
+            if {$side eq "right"} {
+                dict set right_cursor $row_y [expr {$x - $gap}]
+            } else {
+                dict set left_cursor $row_y [expr {$x + $width + $gap}]
             }
             $inst setOrient [dict get $row_orient $row_y]
             $inst setLocation $x $row_y

@@ -113,7 +113,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: $fresh new or resized cells to legalize"
-set placed [catch {detailed_placement -max_displacement {20 20}} message]
+# repair_design puts buffers along a net's path, which may cross a macro; at global route legalization moved such
+# buffers up to 29 um to the macro edges, so the limit here is wider than that, since a failure drops the repair.
+set placed [catch {detailed_placement -max_displacement {50 50}} message]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $statuses $name]} {

@@ -31,22 +31,36 @@ report_state before
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
     > $reports/route_repair_before_setup_ss.rpt
 
-# Repair what legalization broke
+# Legalize the repair's cells, route the moved nets again and time them on the new routes
+source $repository/flow/moves.tcl
+proc legalize_and_reroute {label} {
+    global_route -start_incremental
+    set locations [record_locations]
+    detailed_placement -max_displacement {20 20}
+    check_placement
+    report_moves $locations $::reports/route_repair_moves_$label.txt 5.0
+    global_route -end_incremental -allow_congestion -congestion_report_file $::reports/route_repair_incremental_$label.rpt
+    estimate_parasitics -global_routing
+    report_state $label
+}
+
+# Repair what legalization broke, in three rounds that each end legalized on new routes
 # The repair commands reroute the nets that they change; legalization's moves are rerouted inside the
 # router's incremental mode. The margins cover what the extraction of route-rb2 read beyond this estimate, about
 # 25 ps of setup on the read chains and a fifth more slew on the write-bus repeater inputs.
+# repair_design buffers long nets along their routes, which cross the macros, and legalization then moved those
+# buffers 15 to 29 um to the macro edges after the timing repair had counted on them where they were made (rebuild
+# of 8b191f2: 97 cells moved over 5 um, 81 of them repair_design buffers, and setup went from +15.0 to -35.0 ps). So the
+# electrical repair is legalized and routed before timing is repaired, and a last setup and hold round repairs
+# what the second legalization moved.
 repair_design -slew_margin 20 -cap_margin 10
+legalize_and_reroute designed
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
-global_route -start_incremental
-source $repository/flow/moves.tcl
-set locations [record_locations]
-detailed_placement -max_displacement {20 20}
-check_placement
-report_moves $locations $reports/route_repair_moves.txt 5.0
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_repair_incremental.rpt
-estimate_parasitics -global_routing
-report_state after
+legalize_and_reroute timed
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+legalize_and_reroute after
 
 # Keep the paths for the run record
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \

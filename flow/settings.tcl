@@ -23,6 +23,11 @@ set macro_halo 1.0
 # Cells keep this far from the macro pin edges, so that the router can leave the 0.096 um pin pitch on M4
 # and drop to the cells. With the halo alone, the detailed route left its shorts and end-of-line misses there.
 set macro_pin_clearance 2.5
+# Channel cells fill their rows at this density from the macro edges. Packed solid, the cells of the low
+# macros' write-data pins in the first 4 um of the rows carried about 50 signal pins per um2, and with the write
+# bus running north over them from the mouth, the detailed route of route-rb5 left 2,000 of its 2,219 violations
+# there, in groups 0 and 4; the high macros' cells, which taps inside the rows had spread to about 45%, held none.
+set channel_cell_density 0.5
 
 # Scan
 set scan_chains 16
