@@ -1048,7 +1048,7 @@ repeaters and hold cells packed against the pins.
 
 The channel cells fill their rows at half density from the macro edges:
 each cell is followed by a gap of its own width, and no cell covers a tap
-or a strap pair with its rail stacks. Packed solid, the cells of the low
+or comes within 0.216 um of a strap pair with its rail stacks. Packed solid, the cells of the low
 macros' write-data pins in groups 0 and 4 held about 50 signal pins per
 square micron in the first 4 um of the rows, with the low macros' write-bus
 bits running north over them from the mouth, and the detailed route of run
@@ -1056,7 +1056,11 @@ bits running north over them from the mouth, and the detailed route of run
 (``runs/route_rb5.rst``). The high macros' cells, which the taps inside
 their rows had spread to about 45%, held almost none. At half density a
 group's write-data cells take about 9 um of each row beside the low macro
-and as much beside the high one, and the channel keeps 29 um of row.
+and as much beside the high one, and the channel keeps 29 um of row. Run
+``route-rb6``, the first with this packing, routed to 9 router violations
+(``runs/route_rb6.rst``); 7 of them lay beside the rail-stack pads of the
+low macros' first strap pair, which the cells then abutted, hence the
+margin.
 
 Each column's read bus is an OR chain of 512 wires that runs in its
 channels. Each group ORs its gated read onto the output of the group north of

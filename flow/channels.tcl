@@ -97,15 +97,17 @@ dict for {group macros} $channel_macros {
 
     # Find the free span of each row past the pin clearance, and what the cells must not cover in it
     # The taps and the M5 strap pairs with their rail stacks are kept clear: a stack's M3 and M4 pads at every
-    # rail close the tracks that the cells beside it need to reach their pins.
+    # rail close the tracks that the cells beside it need to reach their pins. The pairs keep a margin besides,
+    # since cells that abut a pair leave their pins' M3 drops beside the pads (route-rb6).
     set clearance [expr {round($macro_pin_clearance * $dbu)}]
+    set strap_margin [expr {round($channel_strap_clearance * $dbu)}]
     set strap_spans {}
     foreach net_name {VDD VSS} {
         foreach swire [[$block findNet $net_name] getSWires] {
             foreach wire [$swire getWires] {
                 if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
                 if {[$wire xMax] <= $x_low || [$wire xMin] >= $x_high || [$wire yMax] <= $y_low || [$wire yMin] >= $y_high} continue
-                lappend strap_spans [list [$wire xMin] [$wire xMax]]
+                lappend strap_spans [list [expr {[$wire xMin] - $strap_margin}] [expr {[$wire xMax] + $strap_margin}]]
             }
         }
     }

@@ -103,16 +103,27 @@ if {$repaired != 0} {
 report_state repaired
 
 # Legalize only new and resized cells, with every other cell locked where it stands
+# A swap between the L, R and SL flavours keeps the footprint and the pin shapes, so a swapped cell stays locked
+# and its nets keep their wires. Left free in route-rb6, 3 swapped cells moved to seat new ones, and one of them,
+# on a read chain, had its five-load net routed again at 24.2 fF against 15.5 fF and was the worst path after.
+proc flavourless {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
 set fresh 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name] || [flavourless [dict get $masters $name]] ne [flavourless $master]} {
         incr fresh
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        continue
+    }
+    if {[dict get $masters $name] ne $master} { incr swapped }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
-puts "ECO: $fresh new or resized cells to legalize"
+puts "ECO: $fresh new or resized cells to legalize, $swapped flavour swaps held in place"
 # repair_design puts buffers along a net's path, which may cross a macro; at global route legalization moved such
 # buffers up to 29 um to the macro edges, so the limit here is wider than that, since a failure drops the repair.
 set placed [catch {detailed_placement -max_displacement {50 50}} message]
@@ -131,9 +142,6 @@ check_placement
 # Take the wires off every net whose pins changed or moved, and give back those that the repair's trials took
 # A swap between the L, R and SL flavours in place keeps the pin shapes, so its nets keep their wires. The
 # resizer's trials take the wires off nets whose cells end up as they were, and their copies are put back.
-proc flavourless {master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
-}
 set rerouted 0
 set restored 0
 set kept 0

@@ -28,6 +28,9 @@ set macro_pin_clearance 2.5
 # bus running north over them from the mouth, the detailed route of route-rb5 left 2,000 of its 2,219 violations
 # there, in groups 0 and 4; the high macros' cells, which taps inside the rows had spread to about 45%, held none.
 set channel_cell_density 0.5
+# and keep this far from the M5 strap pairs. Abutting the low macros' first pair, they left 7 of the 9 router
+# violations of route-rb6 there, M2 and M3 shorts and spacing beside the pair's rail-stack pads in groups 1 and 5.
+set channel_strap_clearance 0.216
 
 # Scan
 set scan_chains 16
