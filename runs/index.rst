@@ -263,6 +263,18 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0
      - 2,224 (router), 124 (deck, sampled)
      - 18,816.9
+   * - ``route-rb6``
+     - 71b6122
+     - rebuild from the floorplan with the channel cells at half density
+       and the second repair in three legalized rounds (+15.1 ps at global
+       route); detailed route, the route ECO in its session, final, GDS,
+       views and the whole sign-off run (``runs/route_rb6.rst``)
+     - -54.7 (sign-off)
+     - -0.16 (sign-off)
+     - -1.1 (sign-off)
+     - 0
+     - 9 (router), 0 (sign-off routing and deck)
+     - 18,944.2
    * - ``revb-eco``
      - 0b1b32a
      - revision B ECO to global route; 812 changed nets without a detailed
@@ -322,3 +334,6 @@ Records
 * ``route_rb2.rst``: the detailed route of the designed tree and the sign-off command's layout checks on it
 * ``rebuild3.rst``: the rebuild with the halfway trunk and the timer held north, through the second repair at global route
 * ``route_rb4.rst``: the rebuild with margins in the second repair, and a detailed route given the router's 64 passes that was stopped in its 26th
+* ``groute_m2reserve.rst``: half of M2 kept free at global route, and partial blockages below the channel mouths; neither kept
+* ``route_rb5.rst``: the first detailed route of the cts-ndr tree, the router's knots at the low macros' write-data pins, and the grid that put the outer strap pairs inside the channel rows
+* ``route_rb6.rst``: the channel cells at half density, the second repair in legalized rounds and the route ECO in its session; routing, DRC, LVS and IR pass at sign-off
