@@ -229,3 +229,52 @@ of ``flow/route_retry.tcl`` took the router past DRT-1231. After its pass
 the macro pin fields, and in pass 1 the machine's out-of-memory handler
 killed it (23.5 GB) while the base's sign-off run and two drop measurements
 held the rest of the memory. No revision B layout was written.
+
+On the base of route-rb6
+------------------------
+
+``make revb-route`` at commit 71b6122 (4 threads), on the final database
+of ``route-rb6`` (``runs/route_rb6.rst``), which the sign-off command
+passes for routing, DRC and LVS. It ran beside that sign-off run. The
+flow's lines::
+
+    ECO: patch of 10 flops, 349 gates, 89 endpoints
+    ECO: base on placement estimates, ss setup WNS -46.0 ps, hold WNS -22.6 ps
+    ECO: base on placement estimates, ff setup WNS 84.1 ps, hold WNS -97.2 ps
+    ECO: 349 gates and 13 tap inverters added
+    ECO: 277 gates swept
+    ECO: 372 new cells legalized, at most 13.8 um from their targets
+    ECO: repair resized 20 base cells
+    cells added 494
+    cells removed 277
+    cells moved 3
+    moved percent 0.002
+    ECO: 841 nets to reroute
+
+The new flops hang on existing leaves (up to 45.1 um from their drivers)
+and the 16 chains hold 1,325 to 1,327 flops (chain 15 keeps its 11). The
+base itself reads -97.2 ps of hold at FF on the placement estimate that
+this stage times with, against -1.1 ps on its extraction at sign-off, so
+the stage's hold repair (65 buffers, RSZ-0064) and its hold figures are
+not a measure of the layout; the stage does not read the base's
+extraction, since the resizer in a new session stopped with signal 11 at
+its first cell swap once an extraction was loaded (``runs/route_rb6.rst``).
+
+The detailed route passed DRT-1231 three times through the retry (pins of
+``g_group[3]`` tag row 46, ``u_deskew.beat_data_q[165]`` and
+``u_parser.g_entry[2].entry_data_q[15]``). Its passes read::
+
+    attempt 1   5787 ...
+    attempt 2   5787 1610, then DRT-1231
+    attempt 3   6144 1947 1824 1724 1702 1696 1694 1691 1691 1691 1690 1690 1690 1690 1690 1690 1690
+
+The last count held 1,690 violations (shorts 293 on M2, 287 on M3, 179
+on M4, 241 on M5; end-of-line keep-outs 264 on M2) from pass 12 on, and
+the third attempt ended on DRT-1231 again. The route was stopped there,
+after 1 hour 40 minutes, to free the machine's memory for the base's next
+route; no revision B layout was written. The router's own report of where
+the 1,690 lie was not written, since the stage stopped before its end. The
+base's route of the same database left 9 violations, so these belong to
+the ECO: its cells were placed into a routed layout and only the nets that
+touch them lost their wires, while base wires over the new cells' pins
+and rails kept theirs.

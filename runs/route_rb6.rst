@@ -201,6 +201,9 @@ Next
 
 The ECO now holds flavour swaps in place (67ff18b), and the channel cells
 keep 0.216 um from the strap pairs; neither has run in a route. The
-clock-slew misses at TT need the tree's leaf nets read on this layout, and
-the worst of the 16 slew pins are the scan-enable inputs of two of the
+clock-slew misses at TT need the tree's leaf nets read on this layout:
+the worst pin's leaf is ``g_group[5]`` tag row 28's own clock gate
+(ICGx5) at (124.9, 130.0) um, which drives 13 flops over 14.5 by 39.4 um
+(a script over the final database, outside the repository). The worst of
+the 16 slew pins are the scan-enable inputs of two of the
 read crossbar's clock-gate clones.
