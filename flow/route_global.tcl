@@ -29,7 +29,10 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 global_route -start_incremental
-detailed_placement -max_displacement {20 20}
+# repair_design puts buffers along the nets' routes, some of them over the macros and more than 20 um from a row
+# in one axis; with a limit of 20 um one such buffer (wire18581) stopped the stage with DPL-0036 in the rebuild of
+# 67ff18b. The wider limit is as the route ECO's.
+detailed_placement -max_displacement {50 50}
 check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_incremental.rpt
 estimate_parasitics -global_routing

@@ -32,11 +32,12 @@ report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_cou
     > $reports/route_repair_before_setup_ss.rpt
 
 # Legalize the repair's cells, route the moved nets again and time them on the new routes
+# The limit lets a buffer that repair_design put over a macro reach a row (see route_global.tcl).
 source $repository/flow/moves.tcl
 proc legalize_and_reroute {label} {
     global_route -start_incremental
     set locations [record_locations]
-    detailed_placement -max_displacement {20 20}
+    detailed_placement -max_displacement {50 50}
     check_placement
     report_moves $locations $::reports/route_repair_moves_$label.txt 5.0
     global_route -end_incremental -allow_congestion -congestion_report_file $::reports/route_repair_incremental_$label.rpt
