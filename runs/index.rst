@@ -275,6 +275,16 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0
      - 9 (router), 0 (sign-off routing and deck)
      - 18,944.2
+   * - ``rebuild-rb7``
+     - 67ff18b and the 50 um legalization limit
+     - rebuild from the floorplan with the strap margin, to the second
+       repair at global route (``runs/route_rb6.rst``)
+     - +15.1 (global route)
+     - -
+     - +10.0 (global route)
+     - 0
+     - -
+     - -
    * - ``revb-eco``
      - 0b1b32a
      - revision B ECO to global route; 812 changed nets without a detailed

@@ -207,3 +207,28 @@ the worst pin's leaf is ``g_group[5]`` tag row 28's own clock gate
 (a script over the final database, outside the repository). The worst of
 the 16 slew pins are the scan-enable inputs of two of the
 read crossbar's clock-gate clones.
+
+Rebuild with the strap margin, to the second repair
+---------------------------------------------------
+
+``make route`` at 67ff18b (channel cells 0.216 um from the strap pairs)
+from the floorplan stopped in the first repair at global route: a
+``repair_design`` buffer (``wire18581``) over a macro could not reach a row
+within the 20 um limit (DPL-0036). Both repairs at global route now
+legalize within 50 um, as the route ECO does (commit after 43ecbc6), and
+``make route-repair`` ran on:
+
+* placement: 104,812 cells, 53.76%, setup +1.5 ps at SS; clock tree:
+  9,624 hold buffers (3,535 on the lane inputs), setup +1.6 ps;
+* global route: no overflowed edge (M3 52.5% used); first repair -58.0 ps
+  setup at SS, -5.8 ps hold at FF, largest move 30.6 um;
+* second repair::
+
+    before     setup -84.2 ps SS, hold -1.6 ps FF
+    designed   setup -81.5 ps,    hold -20.6 ps  (77 moves over 5 um, largest 31.8 um)
+    timed      setup  +0.7 ps,    hold  +7.6 ps  (68 moves over 5 um, lane hold buffers in the west band, largest 6.2 um)
+    after      setup +15.1 ps,    hold +10.0 ps  (no move over 5 um)
+
+  with 17 slew pins left on the estimate. The detailed route of this
+  database was not started, since it could not finish within the
+  session.
