@@ -215,7 +215,7 @@ Rebuild with the strap margin, to the second repair
 from the floorplan stopped in the first repair at global route: a
 ``repair_design`` buffer (``wire18581``) over a macro could not reach a row
 within the 20 um limit (DPL-0036). Both repairs at global route now
-legalize within 50 um, as the route ECO does (commit after 43ecbc6), and
+legalize within 50 um, as the route ECO does (2e26ac8), and
 ``make route-repair`` ran on:
 
 * placement: 104,812 cells, 53.76%, setup +1.5 ps at SS; clock tree:
