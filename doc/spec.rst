@@ -1810,7 +1810,9 @@ the ports. ``tb/README.rst`` describes each run in detail.
    * - ``resets``
      - Each reset alone in mid-traffic and both together, at the minimum
        lengths, from a random start, around the tick crossing, with an
-       access in the first cycle after each reset
+       access in the first cycle after each reset. Before the first core
+       reset the block's sideband comes from its random state, and the
+       link partner acts on none of it
    * - ``long_holdoff``
      - REPLAY_RETRY at 255, and a sequence error 264 tick edges after the
        last request, which must send its request at once. About 270,000

@@ -102,6 +102,7 @@ module allium_rxd_tb;
   int             core_reset_left;
   int             tmr_reset_left;
   int             reset_release;
+  bit             block_was_reset;
   int             garbage_from;
   int             garbage_until;
   int             garbage_marker_cycle;
@@ -194,6 +195,7 @@ module allium_rxd_tb;
       core_reset_left--;
       if (core_reset_left == 0) begin
         reset_release = cycle + 1;
+        block_was_reset = 1'b1;
 
         // an access in the first cycle after the reset ends, after a marker word that must be ignored
         if (access_pending) begin
@@ -218,7 +220,9 @@ module allium_rxd_tb;
     if (counting) window_segments += int'(moved[0]) + int'(moved[1]);
 
     // partner sees the sideband and drives the lanes
-    if (rst_n && cycle >= reset_release + RESET_END_DELAY) begin
+    // Before the block's first core reset its sideband comes from a random state (test resets), and a link
+    // partner acts on none of it: a replay request read there once rewound the partner to a negative sequence.
+    if (block_was_reset && rst_n && cycle >= reset_release + RESET_END_DELAY) begin
       partner.observe(cycle, sb_ack_valid, sb_ack_seq, sb_replay_valid, sb_replay_seq, sb_credit_req, sb_credit_rsp,
                       sb_credit_wdata, sb_credit_cfg);
     end

@@ -253,7 +253,7 @@ package rxd_tb_pkg;
         int to;
         void'(rewind_at.pop_front());
         to = rewind_to.pop_front();
-        if (to <= next_seq && to >= next_seq - 400) begin
+        if (to <= next_seq && to >= next_seq - 400 && to >= 0) begin
           send_seq = to;
           rewinds++;
         end
