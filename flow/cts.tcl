@@ -248,7 +248,8 @@ foreach gate [$block getInsts] {
 }
 
 # Give each macro a leaf buffer beside its clock pin
-# The macro's 25 fF clock pin would slow a shared leaf, so it gets a stronger buffer of its own.
+# The macro's 25 fF clock pin would slow a shared leaf, so it gets a stronger buffer of its own. The macro
+# buffers hang from the level above the leaf drivers (see below).
 set index 0
 set ungated {}
 foreach item [input_items $root] {
@@ -273,8 +274,24 @@ puts "Clock tree: [llength $ungated] ungated flops behind $index leaf buffers"
 
 # Build the driver levels from the leaves up
 # Each level groups the inputs of the level below by location and drives each group from its centre.
-set items [input_items $root]
+# The macro buffers skip the leaf drivers and join the level above them. Under a leaf driver, in route-rb8, a
+# macro clock arrived at 343.7 ps on the extraction (72.3 ps in the driver, 79.7 ps in the macro buffer), the
+# latest pin of the tree, 113.6 ps after the read crossbar's output registers that its read chains reach; that
+# path failed setup by 59.4 ps, while the macros' own inputs kept 211 ps of setup slack.
+# One level less brings the macros from the late edge of the registers' arrivals to their middle.
+set items {}
+set macro_items {}
+foreach item [input_items $root] {
+    if {[string match clock_macro_* [[[lindex $item 0] getInst] getName]]} {
+        lappend macro_items $item
+    } else {
+        lappend items $item
+    }
+}
 foreach {level fanout} $clock_levels {
+    if {$level eq [lindex $clock_levels 2]} {
+        lappend items {*}$macro_items
+    }
     set next {}
     set index 0
     set master $clock_upper_driver
