@@ -566,13 +566,13 @@ dict for {name flag} $touched {
 puts "ECO: [llength $rerouted] nets to reroute"
 
 # Route them globally among the kept routes
-# The global router leaves nets that have wires alone, so it routes only the cleared ones. Its layer
-# adjustments are the global-route stage's.
+# The cleared nets take new guides from a global route of the whole design, and every other net keeps its wires
+# and guides (flow/route_retry.tcl). The layer adjustments are the global-route stage's.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-$max_routing_layer 0.15
-global_route -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $reports/revb_eco_congestion.rpt
+source $repository/flow/route_retry.tcl
+global_route_among_routed $reports/revb_eco_congestion.rpt
 if {[catch {estimate_parasitics -global_routing} message]} {
     puts "ECO: no estimate on the global route: $message"
 } else {

@@ -181,17 +181,19 @@ dict for {name copy} $copies {
 puts "ECO: $rerouted nets to route again, $restored wires given back, [expr {$kept + $restored}] keep their wires"
 
 # Route the unwired nets globally
-# The global router leaves every net that has wires alone, so only the changed nets get new guides. Its
-# incremental mode is not used, since it takes the wires off every net that the resizer touched.
+# The global router leaves every net that has wires alone and counts none of their wires, so the changed nets
+# take their guides from a global route of the whole design, and every other net keeps its wires and guides
+# (flow/route_retry.tcl). In route-rb8 the changed nets were routed alone, and the detailed route left 15
+# violations in two knots of group 1's write-data cells. Its incremental mode is not used, since it takes the
+# wires off every net that the resizer touched.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-$max_routing_layer 0.15
-global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
-    -congestion_report_file $reports/route_eco_congestion.rpt
+source $repository/flow/route_retry.tcl
+global_route_among_routed $reports/route_eco_congestion.rpt
 connect_supplies
 
 # Route the changed nets in detail
 # Nets with wires are kept in the router's first passes and are torn up later only around a violation.
-source $repository/flow/route_retry.tcl
 if {[catch {route_changed_nets $reports/route_eco_drc.rpt 4} message]} {
     keep_router_result "the detailed route stopped ($message)"
     return

@@ -1,4 +1,4 @@
-# Detailed route of a routed database's changed nets
+# Global and detailed route of a routed database's changed nets
 
 # Route in detail, taking the wires off each pin's cell that the router cannot reach
 # On a database that was routed before, the router can stop with DRT-1231 when none of a pin's access points lies
@@ -39,4 +39,48 @@ proc route_changed_nets {report attempts} {
         puts "route: DRT-1231 at $inst_name, $unwired of its nets to route again (attempt $attempt)"
         global_route -allow_congestion -congestion_iterations $::congestion_iterations
     }
+}
+
+# Route the unwired nets globally among the demand of every routed net
+# The global router leaves a net that has wires alone and counts none of its wires as demand. Run alone on the
+# changed nets of revision B on the base of route-rb8, it read 0.5% to 1.0% use on M2 to M5, and put the
+# changed nets through the west band's full gcells; the detailed router then held 2,523 violations, almost all
+# between one changed net and one base net. Here every wired net gives up its wires for one global route of the
+# whole design, so that the unwired nets get their guides beside the others' demand; each wired net then takes
+# back its wires and its own guides, which match them.
+proc global_route_among_routed {congestion_report} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        lappend kept [list $net $copy $guides]
+        odb::dbWire_destroy $wire
+    }
+    puts "ECO route: [llength $kept] routed nets give their wires up for the global route"
+    global_route -allow_congestion -congestion_iterations $::congestion_iterations -verbose \
+        -congestion_report_file $congestion_report
+    set restored 0
+    foreach entry $kept {
+        lassign $entry net copy guides
+        [odb::dbWire_create $net] append $copy
+        odb::dbWire_destroy $copy
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer box congested jumper to_term
+            set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $made setIsJumper $jumper
+            $made setIsConnectedToTerm $to_term
+        }
+        incr restored
+    }
+    puts "ECO route: $restored routed nets have their wires and guides back"
 }

@@ -55,7 +55,7 @@ $(REVB_BUILD)/patch.tcl: flow/revb_cones.py $(REVB_BUILD)/synth.v $(REVB_START_N
 		--liberty $(REVB_LIBERTY) --inserted 'scan_out*' --tcl $(REVB_BUILD)/patch.tcl)
 
 # Edit, place, hang, stitch and repair the patch, then route it globally
-$(REVB_BUILD)/eco.odb: flow/revb_eco.tcl $(FLOW_COMMON) flow/scan_trace.tcl $(REVB_BUILD)/patch.tcl $(REVB_START)
+$(REVB_BUILD)/eco.odb: flow/revb_eco.tcl flow/route_retry.tcl $(FLOW_COMMON) flow/scan_trace.tcl $(REVB_BUILD)/patch.tcl $(REVB_START)
 	$(call revb_stage,eco,REVB_START=$(REVB_START) REVB_PATCH=$(REVB_BUILD)/patch.tcl $(REVB_OPENROAD) flow/revb_eco.tcl)
 
 # Route the changed nets in detail and fill; the router loads the whole layout, so it takes the machine's lock
