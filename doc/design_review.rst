@@ -136,7 +136,12 @@ from the bench runs of ``runs/revb_eco.rst`` on the patched RTL.
        halfway to the sinks (``runs/rebuild3.rst``) reads 324 ps and
        76.6 ps at SS and 228 ps and 64.1 ps at FF over every register and
        macro clock pin on the placed estimate, with the worst macro input
-       holding by 10.2 ps at FF. Open until the routed tree is judged
+       holding by 10.2 ps at FF. In run ``route-rb9`` the macros hang one
+       level above the leaf drivers and arrive 43.7 ps before to 15.7 ps
+       after the registers' mean at SS; the skew reads 73.4 ps at SS and
+       77.1 ps at FF over every pin, the worst macro input holds by 13.6
+       ps at FF, and no hold buffer drives a macro pin
+       (``runs/route_rb9.rst``). Open until the routed tree is judged
    * - S1
      - A row that starts in column 1 and closes short after three segments in
        each column holds six. With seven credits per row, a flit within its

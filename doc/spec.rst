@@ -1269,13 +1269,18 @@ The core clock tree starts at the southwest corner and is built on M6 and M7
 with the default routing rule. Insertion delay must be at most 350 ps and
 skew within 80 ps, to match the neighbouring tiles. Skew is measured over
 every register and macro clock pin at each corner, so the macros are
-balanced with their registers and no macro is clocked early.
+balanced with their registers: each macro's clock stands inside the
+registers' window, and the skew over both stays within the 80 ps.
 
 The macro inputs need 50 ps of hold, against about 40 ps of clock-to-output
-from a register at FF. One delay cell on each macro input, placed in the
-group's channel, makes up the difference. Each macro has 264 inputs
-(``addr_in``, ``we_in``, ``wd_in`` and ``ce_in``), so the block has 4,224
-delay cells.
+from a register at FF. The plan was one delay cell on each of a macro's 264
+inputs (``addr_in``, ``we_in``, ``wd_in`` and ``ce_in``), 4,224 in all. The
+paths into the macros pass through the write buses' repeaters and the
+groups' gates, which give most of that delay: hold repair puts almost no
+buffer on a macro input, and 5 of the 12,048 hold buffers of run
+``route-rb8``'s final layout
+drive a macro pin (0 of 10,827 at the clock-tree stage of ``route-rb9``,
+whose worst macro input holds by 13.6 ps at FF on the placement estimate).
 
 The timer clock enters at the north edge and drives only the timer domain.
 
@@ -1313,7 +1318,8 @@ are from run ``cts-ndr`` (``runs/cts_ndr.rst``).
      - 132
    * - Leaf
      - The clock gate cloned (ICGx5), one per 16 flops at most within 34 um,
-       a BUFx12f for 16 ungated flops within 34 um, or a BUFx6f for a macro
+       a BUFx12f for 16 ungated flops within 34 um, or a BUFx6f for a macro,
+       which a branch driver drives directly
      - 50 to 60, 26, 48
      - about 1,700
 
@@ -1334,6 +1340,17 @@ each without adding skew. The leaf drivers stay LVT, since the trim steps
 them down. A leaf driver's group is kept within 60 um (half the perimeter
 of its bounding box). Without that bound, one group took in 13 leaves
 spread over 150 um, with 150 ps of slew at its farthest macros.
+
+A macro's buffer hangs from a branch driver, one level above the leaf
+drivers. Under a leaf driver, in run ``route-rb8``, group 3's macro clock
+arrived at 343.7 ps on the extraction (72.3 ps in the leaf driver, 79.7 ps
+in the macro's buffer), the latest pin of the tree and 113.6 ps after the
+read crossbar's output registers, which the macro's read chains reach; that
+path failed setup by 59.4 ps, while the macros' own inputs kept 211 ps of
+setup slack. With the macros one level higher, the placement estimate puts
+them 43.7 ps before to 15.7 ps after the registers' mean at SS, the groups
+nearest the root earliest, and the skew over every pin stays at 73.4 ps
+(run ``route-rb9``).
 
 Each leaf driver's group is trimmed to a common arrival: over eight timed
 rounds, a driver whose flops arrive more than 10 ps before the 80th

@@ -307,6 +307,18 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0
      - 15 (router), 0 (sign-off routing and deck)
      - 19,269.1
+   * - ``route-rb9``
+     - a4fc973, 6dd5c1f
+     - rebuild from the clock tree with the macros one level above the leaf
+       drivers; detailed route, the route ECO with its global route among
+       every net's demand, final, GDS and the whole sign-off run
+       (``runs/route_rb9.rst``)
+     - -20.3 (sign-off)
+     - -0.151 (sign-off)
+     - +7.5 (sign-off)
+     - 0
+     - 19 (router), 1 short (sign-off routing and LVS), 0 (deck)
+     - 19,293
    * - ``revb-eco``
      - 0b1b32a
      - revision B ECO to global route; 812 changed nets without a detailed
