@@ -2,8 +2,8 @@
 
 # Route in detail, taking the wires off each pin's cell that the router cannot reach
 # On a database that was routed before, the router can stop with DRT-1231 when none of a pin's access points lies
-# in its worker's box. The nets of that pin's cell then lose their wires and get new guides, and the route runs
-# again, at most the given number of times.
+# in its worker's box. The nets of each such pin's cell then lose their wires and get new guides, and the route
+# runs again, at most the given number of times.
 proc route_changed_nets {report attempts} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
@@ -14,30 +14,37 @@ proc route_changed_nets {report attempts} {
         if {!$failed} {
             return
         }
-        if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
+        set inst_names [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log] {set name}]]
+        if {![llength $inst_names]} {
             error "route: the detailed route stopped ($message)"
         }
         if {$attempt >= $attempts} {
-            error "route: DRT-1231 on $inst_name after $attempt attempts"
+            error "route: DRT-1231 on [join $inst_names {, }] after $attempt attempts"
         }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "route: DRT-1231 names $inst_name, which is not in the database"
-        }
+        # Every pin that the router names in this attempt loses its cell's wires, not only the first
         set unwired 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr unwired
+        foreach inst_name $inst_names {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "route: DRT-1231 names $inst_name, which is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr unwired
+                }
             }
         }
-        puts "route: DRT-1231 at $inst_name, $unwired of its nets to route again (attempt $attempt)"
-        global_route -allow_congestion -congestion_iterations $::congestion_iterations
+        puts "route: DRT-1231 at [join $inst_names {, }], $unwired of their nets to route again (attempt $attempt)"
+        # The unwired nets, the changed nets among them, take their guides beside every routed net's demand; a plain
+        # global route here gave revision B's changed nets guides through full gcells again (its second attempt
+        # on the base of route-rb9 read 6,138 violations at 90% of its first pass, against 3,340 in the first).
+        global_route_among_routed $::reports/route_retry_congestion.rpt
     }
 }
 

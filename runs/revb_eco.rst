@@ -330,3 +330,69 @@ new cells went into a part of the band whose routing was already full, so
 the next attempt is to place them where global route shows room, or to
 hand the router the base nets around them; neither was tried. No sign-off
 run was made on this layout.
+
+The global route among every net's demand
+-----------------------------------------
+
+The router's report of the run above places nearly every violation on a
+changed net: of the 2,523, 1,835 lie between a changed net and a base net,
+312 between two changed nets, 362 within one changed net, and 14 between a
+net and a cell's shapes; none lies between base nets alone. A scratch
+session that ran the ECO's global route again on its database read 0.5% to
+1.0% use on M2 to M5: the global router skips every net that has wires and
+counts none of their wires, so it laid the 781 changed nets through gcells
+that the base already filled. Both ECOs now take their changed nets'
+guides from a global route of the whole design, with every routed net's
+wires taken off for it and given back afterwards with its own guides
+(``global_route_among_routed`` in ``flow/route_retry.tcl``, 6dd5c1f).
+
+A trial of that stage on the ``route-rb8`` base (outside the build folder)
+gave the 781 nets guides beside the whole design's demand (M3 54.0% used,
+no overflow, 5 minutes 52 seconds at 4 threads). Its detailed route was
+stopped after 20 minutes, in the first pass, to leave the memory to the
+base's route: at 90% of the pass it read 2,893 violations, against 5,157
+at the same point of the run above. No later pass was run.
+
+On the base of route-rb9
+------------------------
+
+``make revb-eco`` on the final database of ``route-rb9`` (with the global
+route among every net's demand)::
+
+    ECO: patch of 10 flops, 349 gates, 89 endpoints
+    ECO: 349 gates and 13 tap inverters added
+    ECO: 372 new cells legalized, at most 14.0 um from their targets
+    ECO: after repair, ss setup WNS -79.0 ps, hold WNS -15.1 ps
+    ECO: 835 nets to reroute
+    ECO route: 125274 routed nets give their wires up for the global route
+    ECO route: 125274 routed nets have their wires and guides back
+    ECO: after global route, ss setup WNS -27.1 ps, hold WNS 14.6 ps
+    ECO: after global route, ff setup WNS 115.3 ps, hold WNS -7.6 ps
+    cells added 521
+    cells removed 277
+    cells moved 2
+    moved percent 0.002
+
+The stage took 699 s. Its hold figures are estimates, as above.
+
+``make revb-route`` (4 threads) was stopped after 51 minutes, with no
+layout written. Its first pass stopped with DRT-1231 at 90% (3,340
+violations counted by then) on two pins,
+``g_group[3].u_bank_group.g_tag[62].row_q[3]`` ``SI`` and
+``g_group[4].u_bank_group.g_tag[6].row_q[2]`` ``D``. The retry took the
+wires off the first pin's cell only, and ran a plain global route, which
+gave every changed net new guides that ignore the base's wires again; the
+second attempt stopped on the second pin, at 6,138 violations by 90% of its
+first pass. ``flow/route_retry.tcl`` now takes the wires off every cell
+that an attempt names and gives the unwired nets their guides from the
+global route among every net's demand; the base's route stage met no
+DRT-1231 in ``route-rb8`` or ``route-rb9``, so its result is unchanged.
+Revision B's route with that retry has not been run.
+
+In both runs on this base and on the base of ``route-rb8``, the second
+attempt's first progress line repeats the count that the first attempt
+had reached (2,523 and 3,340). On the base of ``route-rb8`` the route then
+ended at exactly 2,523, standing from pass 5, so those markers may be the
+aborted attempt's, never checked again, rather than shorts in the written
+layout; the sign-off routing check on that layout, which would tell, has
+not been run.
