@@ -486,12 +486,15 @@ foreach inst [$block getInsts] {
 }
 set_dont_use {SDFH*}
 report_slack "after the edits, before repair"
-repair_design -max_utilization 70
+# Slew, capacitance and setup keep margins, since the new nets are timed on the placement estimate and route
+# longer: on the base of route-rb10, repaired to the limits, the routed layout read slew up to 352.3 ps against
+# 320 ps (19 pins behind the new flops) and setup -12.4 ps (5 endpoints).
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
 
 # Size and buffer for setup, then repair hold
 # Pin swaps and buffer removal would reconnect held nets, which the database refuses, so setup repair takes
 # only sizing and buffering. The base's own misses stay as they are, since its cells are held.
-repair_timing -setup -sequence sizeup,buffer -repair_tns 100 -max_utilization 70 -skip_last_gasp
+repair_timing -setup -sequence sizeup,buffer -setup_margin 20 -repair_tns 100 -max_utilization 70 -skip_last_gasp
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70} message]} {
     puts "ECO: hold repair stopped: $message"
 }

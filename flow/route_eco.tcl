@@ -71,6 +71,65 @@ foreach net [$block getNets] {
     }
 }
 
+# Size up the buffer or inverter that drives each pin still breaking the slew or capacitance limit
+# repair_design leaves some nets with extracted wires unrepaired: in route-rb10 the net of wire19596/A, a BUFx2
+# driving 37 fF over 65 um, read 367 ps against 320 ps before and after it, and 343 ps at global route. Each
+# such driver tries the larger buffers or inverters of its flavour in order of area and keeps the first that
+# brings the pin's slew within the repair's 10% margin (or meets the capacitance limit), else the one that gains
+# most; a resized cell is legalized and its nets are routed again below, like the repair's own. On route-rb10's
+# first detailed route (scratch session) the BUFx2 went to a BUFx3.
+proc size_up_violator_drivers {} {
+    set report $::reports/route_eco_violators.rpt
+    set resized 0
+    foreach violator [electrical_violators $report] {
+        lassign $violator pin_name slack limit check
+        set cell [violator_driver $pin_name]
+        if {$cell eq ""} continue
+        set old [get_property $cell ref_name]
+        if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(L|R|SL)$} $old -> family flavour]} continue
+        # Each corner's library holds the cell, with the same area
+        set area [get_property [lindex [get_lib_cells */$old] 0] area]
+        set candidates {}
+        foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+            set name [get_name $lib_cell]
+            if {[regexp {^(BUF|INV)x\d+f?_} $name] && [get_property $lib_cell area] > $area} {
+                lappend candidates [list $name [get_property $lib_cell area]]
+            }
+        }
+        set candidates [lsort -unique -index 0 $candidates]
+        set best $old
+        set best_slack $slack
+        set met 0
+        foreach candidate [lsort -real -index 1 $candidates] {
+            set name [lindex $candidate 0]
+            replace_cell $cell $name
+            set now [violator_slack $report $pin_name]
+            if {$now eq "met"} {
+                set best $name
+                set best_slack met
+                set met 1
+                if {$check ne "slew"} break
+                set object [get_pins -quiet $pin_name]
+                if {![llength $object]} {
+                    set object [get_ports $pin_name]
+                }
+                set slew [get_property $object slew_max]
+                set best_slack [format "met at %.1f ps" $slew]
+                if {$slew <= 0.9 * $limit} break
+                continue
+            }
+            if {!$met && $now > $best_slack} {
+                set best $name
+                set best_slack $now
+            }
+        }
+        replace_cell $cell $best
+        puts "ECO: $pin_name: driver [get_full_name $cell] from $old to $best, slack $slack ps to $best_slack"
+        if {$best ne $old} { incr resized }
+    }
+    puts "ECO: $resized drivers sized up for slew and capacitance"
+}
+
 # Repair slew and capacitance, then setup, then hold, on the extracted wires
 # New nets have no parasitics until they are routed, so the resizer falls back to Liberty's wire load (EST-0027).
 # Slew and capacitance keep a margin below the limits, since a rerouted net comes out longer than its estimate.
@@ -85,6 +144,7 @@ foreach net [$block getNets] {
 set eco_setup_margin 20
 set repaired [catch {
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+    size_up_violator_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 75 -skip_buffer_removal \
         -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin -max_utilization 75
@@ -184,19 +244,60 @@ connect_supplies
 
 # Route the changed nets in detail
 # Nets with wires are kept in the router's first passes and are torn up later only around a violation.
+proc count_violations {report} {
+    set violations 0
+    set nets {}
+    if {[file exists $report]} {
+        set handle [open $report]
+        foreach line [split [read $handle] "\n"] {
+            if {[string match "violation type:*" $line]} { incr violations }
+            if {[regexp {^\s*srcs:} $line]} {
+                foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                    lappend nets $name
+                }
+            }
+        }
+        close $handle
+    }
+    return [list $violations [lsort -unique $nets]]
+}
 if {[catch {route_changed_nets $reports/route_eco_drc.rpt 4} message]} {
     keep_router_result "the detailed route stopped ($message)"
     return
 }
-check_antennas -report_file $reports/route_eco_antenna.rpt
-set violations 0
-if {[file exists $reports/route_eco_drc.rpt]} {
-    set handle [open $reports/route_eco_drc.rpt]
-    foreach line [split [read $handle] "\n"] {
-        if {[string match "violation type:*" $line]} { incr violations }
+# Route the signal nets of any violation that is left once more, from new guides
+# In route-rb10 the router held 3 shorts between two changed nets and the VDD via stacks of an M5 strap over the
+# write-bus mouth through its last 12 passes: each net's M3 wire ran on the track of the stacks' M3 pads. Taking
+# the wires off these nets and routing them again from a new global route gives the router another start.
+lassign [count_violations $reports/route_eco_drc.rpt] violations nets
+if {$violations > 0} {
+    set unwired 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "ECO: the router's report names net $name, which is not in the database"
+        }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unwired
+        }
     }
-    close $handle
+    puts "ECO: $violations violations after detailed routing; $unwired of their signal nets to route again"
+    file copy -force $reports/route_eco_drc.rpt $reports/route_eco_drc_first.rpt
+    if {$unwired > 0} {
+        global_route_among_routed $reports/route_eco_congestion_again.rpt
+        if {[catch {route_changed_nets $reports/route_eco_drc.rpt 4} message]} {
+            keep_router_result "the second detailed route stopped ($message)"
+            return
+        }
+    }
 }
+check_antennas -report_file $reports/route_eco_antenna.rpt
+lassign [count_violations $reports/route_eco_drc.rpt] violations nets
 puts "ECO: $violations violations after detailed routing"
 set handle [open $reports/route_eco_status.txt w]
 puts $handle "routed: $violations violations"

@@ -68,45 +68,17 @@ repair_timing -setup -sequence vt_swap -setup_margin $eco_flavour_margin -repair
 # The route ECO's slew repair also times its new nets on the placement estimate: in route-rb10 one of its wire
 # buffers read 369 ps at its input against the 320 ps limit on the extraction. Each driver takes the fastest
 # flavour of its footprint, and keeps it only if the pin's slack improves and hold at FF stays where it was.
-proc electrical_violators {} {
-    report_check_types -max_slew -max_capacitance -violators > $::reports/route_flavour_violators.rpt
-    set pins {}
-    set handle [open $::reports/route_flavour_violators.rpt]
-    foreach line [split [read $handle] "\n"] {
-        if {![string match "*(VIOLATED)*" $line]} continue
-        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+(\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
-            error "Flavour: unparsed violation line: $line"
-        }
-        lappend pins [list $pin $slack]
-    }
-    close $handle
-    return $pins
-}
-proc violator_slack {pin_name} {
-    foreach violator [electrical_violators] {
-        if {[lindex $violator 0] eq $pin_name} { return [lindex $violator 1] }
-    }
-    return met
-}
 set hold_before [sta::worst_slack -corner ff -min]
 set electrical_swaps 0
-foreach violator [electrical_violators] {
+foreach violator [electrical_violators $reports/route_flavour_violators.rpt] {
     lassign $violator pin_name slack
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] == 0} {
-        set pin [get_ports -quiet $pin_name]
-    }
-    if {[llength $pin] == 0} {
-        error "Flavour: no pin or port $pin_name"
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    set cell [get_cells -of_objects $driver]
+    set cell [violator_driver $pin_name]
+    if {$cell eq ""} continue
     set old [get_property $cell ref_name]
     if {![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} fast]} continue
     if {[llength [get_lib_cells -quiet */$fast]] == 0} continue
     replace_cell $cell $fast
-    set now [violator_slack $pin_name]
+    set now [violator_slack $reports/route_flavour_violators.rpt $pin_name]
     if {($now eq "met" || $now > $slack) && [sta::worst_slack -corner ff -min] >= min(0.0, $hold_before)} {
         puts "Flavour: $pin_name: driver [get_full_name $cell] from $old to $fast, slack $slack ps to $now"
         incr electrical_swaps
