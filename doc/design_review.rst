@@ -145,7 +145,8 @@ from the bench runs of ``runs/revb_eco.rst`` on the patched RTL.
        sign-off's clocks check passes (port skew 36.0 ps, TT clock slew
        56.3 ps) and hold holds by 5.9 ps at FF, but its ``clock_skew``
        figure reads 108.3 ps (106.3 ps in ``route-rb9``), which no limit judges and whose pins the
-       report does not list (``runs/route_rb10.rst``). Open until the
+       report does not list (``runs/route_rb10.rst``); 108.4 ps on the same
+       tree in ``route-rb11`` (port skew 36.3 ps, ``runs/route_rb11.rst``). Open until the
        routed skew over every pin is measured against the 80 ps
    * - S1
      - A row that starts in column 1 and closes short after three segments in

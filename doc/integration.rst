@@ -213,9 +213,9 @@ own at each corner. In the timing models every arc counts from the ``clk``
 pin itself, with the block's insertion delay inside.
 
 The port registers must be clocked within 50 ps of the mean at every corner
-(5% of the period). In run ``route-rb10`` the 2,213 port registers of
-``clk`` lay within 33.0 ps of the mean at SS, 31.9 ps at TT and 36.0 ps at FF
-(``route-rb9``: 27.9, 24.7 and 28.3 ps).
+(5% of the period). In run ``route-rb11`` the 2,213 port registers of
+``clk`` lay within 33.2 ps of the mean at SS, 32.2 ps at TT and 36.3 ps at FF
+(``route-rb10``: 33.0, 31.9 and 36.0 ps).
 
 Insertion delay and skew
 ------------------------
@@ -253,10 +253,10 @@ groups nearest the clock pin earliest.
      - 190.3
      - ``route-rb10``
    * - ``clk`` tree path in the timing model, min to max, rising
-     - 494.5 to 653.3
-     - 377.5 to 510.6
-     - 310.0 to 428.3
-     - ``views-first``
+     - 204.8 to 323.6
+     - 160.4 to 276.2
+     - 136.3 to 250.4
+     - ``route-rb11``
    * - ``tmr_clk`` mean arrival at the registers, extracted
      - 52.1
      - 38.7
@@ -264,12 +264,14 @@ groups nearest the clock pin earliest.
      - ``route-rb10``
 
 The first two rows are from ``make clock-report`` on the clock-tree
-database of ``route-rb10``, which estimates the clock wires from placement.
-The mean arrivals are sign-off's, on the extracted layout. The tree-path row
-is read from the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
-on the ``clk`` pin of run ``views-first``, an earlier tree that took about
-twice the present insertion; the views of ``route-rb7`` to ``route-rb10``
-were not built.
+database of ``route-rb10``, which estimates the clock wires from placement;
+``route-rb11`` kept that tree. The mean arrivals are sign-off's, on the
+extracted layout (``route-rb11`` read 277.5, 220.5 and 190.4 ps for ``clk``
+and 52.1, 38.7 and 31.1 ps for ``tmr_clk``). The tree-path row is read from
+the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` on the
+``clk`` pin of ``make views`` on the layout of ``route-rb11``, each corner in
+a session of its own; the run ``views-first``, on an earlier tree, read
+494.5 to 653.3 ps at SS.
 Balance the tile against the models of the revision that you integrate,
 rather than against the 350 ps limit, until the block meets it.
 
@@ -298,7 +300,7 @@ straps of each rail, so you must feed every strap. The limit of 3% per rail
 the straps comes on top, and your budget is what the chip allows at the cells
 less this 3%.
 
-In run ``route-rb10`` the block drew 182.0 mW at TT in the workload run and
+In run ``route-rb11`` the block drew 182.0 mW at TT in the workload run and
 dropped 2.23% on ``VDD`` (15.6 mV) and 2.04% on ``VSS`` (14.3 mV), against
 the 3%. The power is an estimate, because the SRAM's power is counted at the
 3 mW per macro that the specification gives.

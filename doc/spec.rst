@@ -1476,6 +1476,20 @@ resizer needs in that session, so the stage copies every wire first and gives
 each net its own back; it refuses any change other than a swap and stops if
 a net is left without its wire.
 
+The route ECO's setup repair swaps no pins: in run ``route-rb10`` the 10 nets
+that sign-off read open were all among the nets whose pins it had swapped.
+``repair_design`` leaves some pins over the slew limit on the extraction
+(``wire19596/A`` at 366.8 ps against 320 ps in ``route-rb10``), so the buffer
+or inverter that drives each such pin then tries the larger sizes of its
+flavour and keeps the first that brings the pin within 90% of the limit; the
+resized cell is legalized and routed with the repair's own (run
+``route-rb11``: a BUFx2 to a BUFx4, 284.2 ps, and no slew miss at sign-off,
+``runs/route_rb11.rst``). Should the ECO's detailed route leave violations,
+their signal nets are routed once more from a new global route; in
+``route-rb11`` that held the same 2 router markers, shorts on M3 to ``VSS``
+below group 0's channel, which the sign-off routing check, the DRC deck and
+LVS do not find.
+
 Revision B
 ----------
 

@@ -439,3 +439,70 @@ open nets in parasitics and LVS, and the base's 920 n-wells without a tap;
 the LVS shorts item passes: the base's shorts (3 to ``VDD`` and the pairs
 on cells with swapped pins) are gone after revision B's route, while the
 base's 10 opens remain.
+
+On the base of route-rb11
+-------------------------
+
+``make revb-route REVB_THREADS=8`` at 7a02a9f on the base of
+``route-rb11`` (``runs/route_rb11.rst``), beside the base's first sign-off
+run. ``flow/revb_eco.tcl`` now repairs slew and capacitance with a 20%
+margin and setup with a 20 ps margin, since on the base of ``route-rb10``
+the routed layout read slew up to 352.3 ps on 19 new pins and setup
+-12.4 ps after a repair to the limits. The ECO (839 s)::
+
+    ECO: patch of 10 flops, 349 gates, 89 endpoints
+    ECO: 349 gates and 13 tap inverters added
+    ECO: 277 gates swept
+    ECO: 372 new cells legalized, at most 14.0 um from their targets
+    ECO: after the edits, before repair, ss setup WNS -224.5 ps, hold WNS -5.5 ps
+    ECO: after repair, ss setup WNS -97.2 ps, hold WNS -5.5 ps
+    ECO: after repair, ff setup WNS 108.6 ps, hold WNS -96.1 ps
+    cells added 614
+    cells removed 277
+    cells moved 2
+    moved percent 0.002
+    ECO: 944 nets to reroute
+    ECO: after global route, ss setup WNS -27.8 ps, hold WNS 0.3 ps
+    ECO: after global route, ff setup WNS 151.7 ps, hold WNS -2.0 ps
+
+As before, the figures after repair time the base's nets on the placement
+estimate (the base itself reads -97.2 ps and -96.1 ps there); after the
+global route the changed nets have guides and the picture is closer to
+the extraction. ``repair_design`` inserted 131 buffers in 56 nets (the
+margin's share; 614 cells added against 517 on the base of ``route-rb10``),
+setup repair 3 buffers and 30 resizes, hold repair 108 buffers.
+
+The detailed route of the changed nets stopped in its first attempt with
+``DRT-1231`` on ``g_group[2].u_bank_group.g_tag[0].row_q[9]/D``, a base
+flop, after passes 0 and 1 (4,042 and 330 violations). The retry took the
+wires off the flop's 5 nets and routed again from a new global route; it
+read ``4417 658 580 358`` and then 330 in each of its last 13 passes, no
+marker ever rechecked or removed. 109 of the 330 lie in one 10 by 10 um
+window at x = 20 to 30 um, y = 70 to 80 um, where 109 of revision B's 362
+new cells stand (371 cells, 52% of the window's area), and 200 are on M2
+(118 end-of-line keep-out, 132 shorts in all). The count equals the first
+attempt's after its pass 1, as on the base of ``route-rb9`` (2,523 standing
+from pass 5), so the markers may be the aborted attempt's rather than
+shorts in the layout; only the sign-off routing check on the written layout
+can tell. That run wrote no layout: a trial of a second route of the
+violating nets (268 nets, with M3 obstructions over supply via stacks),
+added to ``flow/revb_route.tcl`` for this run and not kept, ran out of
+memory (27 GB) in its global route beside the base's sign-off run, and the
+kernel stopped it.
+
+``make revb-route`` then ran again at the committed scripts, beside the
+base's second sign-off run. The ECO database was kept: its inputs' content
+was that of the commit except for the trial's procedures in
+``flow/route_retry.tcl``, which the ECO does not call, and that file's date
+had changed when the trial was taken out, so ``build/revb/eco.odb`` and
+``patch.tcl`` were touched rather than rebuilt.
+
+The second run at the committed scripts repeated the first attempt exactly
+(4,042 and 330 violations, then ``DRT-1231`` on the same flop), and the
+retry's first pass began with the first attempt's markers (``Completing 10%
+with 330 violations``) before the kernel stopped it for lack of memory
+(28.4 GB) beside the base's sign-off run. That the retry starts from the
+aborted attempt's markers is why its count stands at 330: a retry in a
+session of its own, from a database written after the wires come off,
+would start without them. A third run was started beside the end of the
+base's sign-off run and had reached its retry when this was written.
