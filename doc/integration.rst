@@ -9,14 +9,11 @@ ports enter at the west end of the south edge. The ports and their behaviour
 are given in the interface document, and the pin order by edge in its
 section "Pin order".
 
-The block is not signed off. The figures below come from the layout of run
-``route-rb10`` (``runs/route_rb10.rst``, the flow of commit 2f5b3fa) unless
-a row names another run. On that layout sign-off passes setup (+1.4 ps at
-SS), hold, DRC, IR drop and the clocks check, and these stay open
-(``signoff/pending``): one pin over the slew limit, 10 nets left open by
-the route ECO's pin swaps (parasitics, routing, LVS), 3 shorts to ``VDD``,
-and 920 n-wells without a tap in LVS. Use the figures to plan the tile, and take the final
-figures from the views of the revision that you integrate.
+The base revision is signed off on the layout of run ``route-rb11``
+(``runs/route_rb11.rst``, the flow of commit 7a02a9f: ``SIGNOFF PASS``), and
+the figures below come from that layout unless a row names another run.
+Revision B is not signed off. Use the figures to plan the tile, and take the
+final figures from the views of the revision that you integrate.
 
 Hand-off views
 --------------

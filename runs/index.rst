@@ -337,7 +337,7 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - the route stage again on the placement and tree of ``route-rb10``
        (no pin swaps, driver size-up for slew, second route of leftover
        violations), the flavour stage, final, GDS and two whole sign-off
-       runs (``runs/route_rb11.rst``); SIGNOFF verdict in the record
+       runs (``runs/route_rb11.rst``); SIGNOFF PASS in the second
      - +8.4 (sign-off)
      - 0 (sign-off)
      - +5.6 (sign-off)
@@ -411,4 +411,4 @@ Records
 * ``route_rb8.rst``: clock leaves within 34 um and the clones' scan-enable buffers: the TT clock slew and the slew pins against a later macro clock and setup
 * ``route_rb9.rst``: the macros' clock buffers a level above the leaf drivers and the ECO's global route among every net's demand; the estimate that the route ECO times its changed nets on
 * ``route_rb10.rst``: strap keep-outs and channel buffers on the centre lines, a first detailed route with no violation, and the flavour stage; setup and hold met at sign-off, and the route ECO's pin swaps left 10 nets open
-* ``route_rb11.rst``: the route stage again with no pin swaps and a driver size-up; every sign-off check's own items pass, and the route ECO's router keeps 2 markers that sign-off does not find
+* ``route_rb11.rst``: the route stage again with no pin swaps and a driver size-up; SIGNOFF PASS on the base, and the route ECO's router keeps 2 markers that sign-off does not find

@@ -163,9 +163,16 @@ Second sign-off run
 -------------------
 
 The same command with the pending rows for routing and LVS removed, beside
-a local CI run and revision B's route; it had passed every check up to IR
-drop when this was written (the first run's figures repeat: setup +8.4 ps,
-hold +5.6 ps, IR 2.23% and 2.04%, LVS 7 of 7 items).
+a local CI run and revision B's route, in 107 minutes (routing ended at
+6,390 s)::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    SIGNOFF PASS allium_rxd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures repeat the first run's (setup +8.4 ps at SS, hold +5.6 ps at FF,
+IR 2.23% and 2.04%, power 182.0 mW; ``runs/signoff.csv``). This is the
+first layout of the base revision that the sign-off command passes.
 
 ``make views`` on this layout built every hand-off view in 17 minutes (SS,
 TT and FF sessions of 226, 192 and 215 s, then the two modes' constraints);
