@@ -504,5 +504,7 @@ with 330 violations``) before the kernel stopped it for lack of memory
 (28.4 GB) beside the base's sign-off run. That the retry starts from the
 aborted attempt's markers is why its count stands at 330: a retry in a
 session of its own, from a database written after the wires come off,
-would start without them. A third run was started beside the end of the
-base's sign-off run and had reached its retry when this was written.
+would start without them. A third run, started beside the end of the
+base's sign-off run, repeated the same and was stopped for lack of memory
+(28.8 GB) in its retry's first pass. Revision B's detailed route needs the
+machine without a sign-off run beside it.

@@ -178,3 +178,7 @@ first layout of the base revision that the sign-off command passes.
 TT and FF sessions of 226, 192 and 215 s, then the two modes' constraints);
 the ``clk`` tree path in the timing models reads 204.8 to 323.6 ps at SS,
 160.4 to 276.2 ps at TT and 136.3 to 250.4 ps at FF.
+
+``make scan-sim SCAN_ODB=build/flow/final/allium_rxd.odb`` on this layout
+read ``SCAN PASS``: each core chain gave 256 bits out after exactly 1,326
+shifts, and the timer chain held still with only ``clk`` running.
