@@ -1530,7 +1530,14 @@ their neighbours and repairs only them (``flow/revb_eco.tcl``), then
 routes the nets whose pins changed (``flow/revb_route.tcl``). You run it
 with ``make revb-eco revb-route revb-gds``. The route step holds the lock
 file ``REVB_LOCK`` while it runs, so that routes which share a machine run
-one at a time.
+one at a time. Each detailed route runs in an OpenROAD session of its own
+(``flow/revb_route.sh``, at most ``REVB_ROUTE_ATTEMPTS`` sessions). When the
+router stops with ``DRT-1231`` (a pin without an access point in its
+worker's box), the nets of each named cell lose their wires, every unwired
+net gets guides from a global route beside the routed nets' demand, and the
+next session routes that database. A retry in the same session starts with
+the stopped attempt's markers and does not clear them
+(``runs/revb_eco.rst``).
 
 Changes from the architecture plan
 ----------------------------------

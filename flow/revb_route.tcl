@@ -2,7 +2,14 @@
 source [file dirname [info script]]/setup.tcl
 source $repository/flow/settings.tcl
 set_thread_count $::env(REVB_THREADS)
-read_db $build/eco.odb
+# The first session reads the ECO's database; a retry reads the one that the session before it wrote
+# (flow/revb_route.sh).
+set route_in $build/eco.odb
+if {[info exists ::env(REVB_ROUTE_IN)]} {
+    set route_in $::env(REVB_ROUTE_IN)
+}
+puts "Route: reading $route_in"
+read_db $route_in
 set ::clock_tree_built 1
 prepare_timing
 set_propagated_clock [all_clocks]
@@ -26,7 +33,38 @@ puts "Route: $guided nets with guides"
 if {$::env(REVB_DETAILED_ROUTE)} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
     source $repository/flow/route_retry.tcl
-    route_changed_nets $reports/revb_route_drc.rpt 4
+    # One detailed route a session. A route that stops with DRT-1231 (a pin without an access point in its
+    # worker's box) leaves the router's markers in the session: on the base of route-rb11 the in-session retry
+    # began its first pass with the aborted attempt's 330 markers and held 330 through 13 passes. So here the
+    # nets of each named cell lose their wires, every unwired net gets guides beside the routed nets' demand,
+    # and the database goes to $build/route_retry.odb for a new session, which flow/revb_route.sh starts.
+    if {[catch {route_changed_nets $reports/revb_route_drc.rpt 1} message]} {
+        if {![regexp {^route: DRT-1231 on (.+) after 1 attempts$} $message -> names]} {
+            error $message
+        }
+        set block [ord::get_db_block]
+        set unwired 0
+        foreach name [split [string map {", " "\n"} $names] "\n"] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "Route: DRT-1231 names $name, which is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr unwired
+                }
+            }
+        }
+        puts "Route: DRT-1231 at $names, $unwired of their nets lose their wires for a new session"
+        global_route_among_routed $reports/revb_route_retry_congestion.rpt
+        write_db $build/route_retry.odb
+        exit 0
+    }
     check_antennas -report_file $reports/revb_route_antenna.rpt
 
     # Count the router's remaining violations

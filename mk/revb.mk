@@ -61,9 +61,12 @@ $(REVB_BUILD)/eco.odb: flow/revb_eco.tcl flow/route_retry.tcl $(FLOW_COMMON) flo
 # Route the changed nets in detail and fill; the router loads the whole layout, so it takes the machine's lock
 # REVB_DETAILED_ROUTE=0 fills and writes the layout without the detailed route.
 REVB_DETAILED_ROUTE ?= 1
-$(REVB_BUILD)/final/allium_rxd.odb: flow/revb_route.tcl flow/route_retry.tcl flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(REVB_BUILD)/eco.odb
+# Each attempt is a session of its own (flow/revb_route.sh); REVB_ROUTE_ATTEMPTS bounds them.
+REVB_ROUTE_ATTEMPTS ?= 4
+$(REVB_BUILD)/final/allium_rxd.odb: flow/revb_route.sh flow/revb_route.tcl flow/route_retry.tcl flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(REVB_BUILD)/eco.odb
 	$(call revb_stage,route,$(if $(filter 1,$(REVB_DETAILED_ROUTE)),flock $(REVB_LOCK)) env \
-		REVB_DETAILED_ROUTE=$(REVB_DETAILED_ROUTE) $(REVB_OPENROAD) flow/revb_route.tcl)
+		REVB_DETAILED_ROUTE=$(REVB_DETAILED_ROUTE) FLOW_BUILD=$(REVB_BUILD) flow/revb_route.sh $(REVB_ROUTE_ATTEMPTS) \
+		$(REVB_OPENROAD))
 
 $(REVB_BUILD)/final/allium_rxd.gds: flow/gds.sh $(REVB_BUILD)/final/allium_rxd.odb
 	$(call revb_stage,gds,FLOW_BUILD=$(REVB_BUILD) flow/gds.sh)
@@ -79,3 +82,9 @@ define revb_stage
 		tail -20 $(REVB_BUILD)/logs/$(1).log; echo "revb: $(1) failed, see $(REVB_BUILD)/logs/$(1).log"; exit 1; \
 	fi
 endef
+
+# Draw revision B's final layout with the ECO's cells in red
+.PHONY: revb-picture
+revb-picture: $(REVB_BUILD)/final/allium_rxd.odb
+	PICTURE_ODB=$(REVB_BUILD)/final/allium_rxd.odb PICTURE_PNG=$(REVB_BUILD)/reports/revb_layout.png \
+		$(OPENROAD) -python -no_init -exit flow/revb_picture.py
