@@ -55,17 +55,30 @@ check-size: $(FLOW_BUILD)/synth.v
 
 # rebuild from a clean checkout to GDS, sign off, then run the project's own checks, for the base and then for
 # revision B's ECO on it
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# Every step runs even when an earlier one fails, and the target fails if any did. Each sign-off run goes on in
+# the background while the views, the project's own checks and the next revision's ECO run beside it; its
+# output is kept in build/logs and printed when it ends. Revision B's detailed route waits for the base's
+# sign-off run to end, since the two together outgrow a machine of 47 GB.
 REVB_CONFIG := signoff/allium_rxd_revb.toml
+SIGNOFF_LOGS := build/logs
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) gds views || status=1; \
-	signoff run $(CONFIG) || status=1; \
+	$(MAKE) gds || status=1; \
+	signoff run $(CONFIG) > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 & base_run=$$!; \
+	$(MAKE) views || status=1; \
 	for check in check-final check-pin-table check-size clock-report xcheck latency-seeds trace; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) scan-sim SCAN_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) revb-gds revb-views || status=1; \
-	signoff run $(REVB_CONFIG) || status=1; \
+	$(MAKE) revb-eco || status=1; \
+	wait $$base_run || status=1; \
+	cat $(SIGNOFF_LOGS)/signoff_base.log; \
+	$(MAKE) revb-gds || status=1; \
+	signoff run $(REVB_CONFIG) > $(SIGNOFF_LOGS)/signoff_revb.log 2>&1 & revb_run=$$!; \
+	$(MAKE) revb-views || status=1; \
+	$(MAKE) check-pin-table PIN_ODB=$(REVB_BUILD)/final/allium_rxd.odb || status=1; \
 	$(MAKE) scan-sim SCAN_ODB=$(REVB_BUILD)/final/allium_rxd.odb || status=1; \
+	wait $$revb_run || status=1; \
+	cat $(SIGNOFF_LOGS)/signoff_revb.log; \
 	exit $$status
 
 clean:

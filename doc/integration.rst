@@ -12,8 +12,10 @@ section "Pin order".
 The base revision is signed off on the layout of run ``route-rb11``
 (``runs/route_rb11.rst``, the flow of commit 7a02a9f: ``SIGNOFF PASS``), and
 the figures below come from that layout unless a row names another run.
-Revision B is not signed off. Use the figures to plan the tile, and take the
-final figures from the views of the revision that you integrate.
+Revision B is signed off on the layout of run ``revb-rb11``
+(``runs/revb_eco.rst``: ``SIGNOFF PASS``), its ECO on that base database.
+Its figures are given where they differ from the base's. Take the final
+figures from the views of the revision that you integrate.
 
 Hand-off views
 --------------
@@ -202,8 +204,11 @@ chain 15 count from ``tmr_clk`` and all others from ``clk``.
 In the constraint files the mean is a register, given as the delay's
 ``-reference_pin``. It is the register whose clock arrives nearest the mean,
 chosen on the parasitics of the corner that is loaded. The hand-off files
-name the registers chosen at SS (``u_write_xbar.first_b_q[353]`` in mode
-``func``). In run ``views-first`` (commit 78076dc), TT and FF chose other
+name the registers chosen at SS: in mode ``func`` for ``clk``,
+``u_read_xbar.g_port[0].g_entry[1].entry_q[337]`` in the base's views of
+``route-rb11`` and ``u_deskew.beat_data_q[845]`` in revision B's of
+``revb-rb11``, and ``u_timer.prescale_q[0]`` for ``tmr_clk`` in both. In run
+``views-first`` (commit 78076dc), TT and FF chose other
 registers (``u_write_xbar.segment_a[417]`` and
 ``g_group[6].u_bank_group.g_tag[20].row_q[12]``), and sign-off chooses its
 own at each corner. In the timing models every arc counts from the ``clk``
@@ -212,7 +217,8 @@ pin itself, with the block's insertion delay inside.
 The port registers must be clocked within 50 ps of the mean at every corner
 (5% of the period). In run ``route-rb11`` the 2,213 port registers of
 ``clk`` lay within 33.2 ps of the mean at SS, 32.2 ps at TT and 36.3 ps at FF
-(``route-rb10``: 33.0, 31.9 and 36.0 ps).
+(``route-rb10``: 33.0, 31.9 and 36.0 ps; revision B's ``revb-rb11``: 33.1,
+32.1 and 36.2 ps).
 
 Insertion delay and skew
 ------------------------
@@ -299,7 +305,8 @@ less this 3%.
 
 In run ``route-rb11`` the block drew 182.0 mW at TT in the workload run and
 dropped 2.23% on ``VDD`` (15.6 mV) and 2.04% on ``VSS`` (14.3 mV), against
-the 3%. The power is an estimate, because the SRAM's power is counted at the
+the 3%. Revision B (run ``revb-rb11``) drew 182.1 mW and dropped 2.24%
+(15.7 mV) and 2.04% (14.3 mV). The power is an estimate, because the SRAM's power is counted at the
 3 mW per macro that the specification gives.
 
 Routing layers, pins and keep-outs
@@ -374,7 +381,37 @@ invert.
      - Inverted
 
 The lengths and inversions are from ``make scan-sim`` on the final database
-of ``route-rb10``, which shifted a pattern through every chain. The modes are these.
+of ``route-rb10``, which shifted a pattern through every chain; the run on
+``route-rb11``'s read the same. Revision B's ten new flip-flops join chains
+0 to 6 and 12, each next to a neighbour, so its chains differ; ``make
+scan-sim`` on its final database (run ``revb-rb11``) read these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Chains, revision B
+     - Clock
+     - Flip-flops
+     - Output
+   * - 0 to 6 and 12
+     - ``clk``
+     - 1,327 each
+     - Inverted
+   * - 7 to 9, 11, 13 and 14
+     - ``clk``
+     - 1,326 each
+     - Not inverted
+   * - 10
+     - ``clk``
+     - 1,325
+     - Inverted
+   * - 15
+     - ``tmr_clk``
+     - 11
+     - Inverted
+
+The modes are these.
 
 .. list-table::
    :header-rows: 1
@@ -448,10 +485,18 @@ change and may move at most 1% of the placed instances.
    * - Sign-off configuration
      - ``signoff/allium_rxd.toml``
      - ``signoff/allium_rxd_revb.toml``
+   * - Signed off
+     - Run ``route-rb11``, flow of 7a02a9f
+     - Run ``revb-rb11``, flow of 2f514dd
    * - Views written
-     - Runs ``views-first`` and ``route-rb6`` (``runs/route_rb6.rst``)
-     - Not yet. No routed revision B database exists, so ``make
-       revb-views`` stops at it
+     - Run ``route-rb11`` (``runs/route_rb11.rst``)
+     - Run ``revb-rb11`` (``runs/revb_eco.rst``)
+   * - ``clk`` tree path in the timing model, min to max, rising
+     - 204.8 to 323.6 ps at SS, 160.4 to 276.2 at TT, 136.3 to 250.4 at FF
+     - 206.2 to 324.1 ps at SS, 161.4 to 276.6 at TT, 137.2 to 250.8 at FF
+   * - Scan chains
+     - 1,325 or 1,326 flip-flops (chains 0 to 14)
+     - 1,325 to 1,327 flip-flops; chains 1 to 4, 6 and 12 now invert
 
 The two revisions use the same cell name (``allium_rxd``) and the same file
 and library names, so keep each revision's views in their own folder. Use

@@ -1942,10 +1942,13 @@ uses when a queue's due column is full. The candidate uses that value only
 through its lowest set bit and a test that some other bit is set, so the
 change reaches no output, which ``make prove-mutants`` proves for each
 queue on the current RTL (``make prove-mutants-fault`` shows the proof
-failing when queue 0 sees every group free). The revision B bench passes all 15 runs on the
-patched RTL (``signoff run signoff/allium_rxd_revb.toml``, run record
-"Revision B ECO on the routed base"); its coverage and mutants have not been
-run.
+failing when queue 0 sees every group free). On the patched RTL, the whole
+revision B sign-off run of run ``revb-rb11`` (``signoff run
+signoff/allium_rxd_revb.toml -j 8 --record`` at 2f514dd, run record
+"Revision B ECO on the routed base") passed the bench (16 of 16 items),
+coverage (100% of lines, 99.3% of branches) and mutants (100%, 15 set aside
+by the command's rule for RAM idle pins, unused reads, word order and scan
+mode).
 
 The project's own checks cover what the sign-off command does not measure.
 Each has been seen to fail on a deliberately bad input.

@@ -355,6 +355,19 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - ``revb-rb11``
+     - 2f514dd
+     - revision B ECO on the layout of ``route-rb11``, its detailed route in
+       a session an attempt (``DRT-1231`` in the first, 0 violations in the
+       second), flavour, GDS, views and a whole sign-off run
+       (``runs/revb_eco.rst``); SIGNOFF PASS
+     - +8.1 (sign-off)
+     - 0 (sign-off)
+     - +5.5 (sign-off)
+     - -
+     - 0 (router); 0 (sign-off
+       routing, LVS and deck)
+     - 19,376.8
    * - ``cts-ndr-1`` (clock tree stage)
      - dc041cf
      - clock tree and repair on the placement of ``rebuild-2``, trunk
@@ -399,7 +412,7 @@ Records
 * ``rebuild_designed.rst``: the rebuild with the designed tree, the new grid and the lanes below the field, through global routing
 * ``cts_ndr.rst``: the clock tree rooted halfway to its sinks with SLVT shared levels and a longer trim ladder, the output-gate enable brought to its clones, and the wide-wire trunk that the estimate did not favour
 * ``route_eco.rst``: the ECO stage on the routed database: the extraction and the global router's incremental mode that broke its wires, and the full repair with a reroute that now reaches the router's third pass
-* ``revb_eco.rst``: the revision B ECO on the routed base, proved equivalent, without the detailed route of its changed nets
+* ``revb_eco.rst``: the revision B ECO on the routed base, proved equivalent; its detailed route, a router session an attempt, and its sign-off on the base of ``route-rb11`` (run ``revb-rb11``)
 * ``route_repair.rst``: the global route of the designed tree and the second repair on a whole new route
 * ``route_rb2.rst``: the detailed route of the designed tree and the sign-off command's layout checks on it
 * ``rebuild3.rst``: the rebuild with the halfway trunk and the timer held north, through the second repair at global route

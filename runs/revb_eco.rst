@@ -508,3 +508,171 @@ would start without them. A third run, started beside the end of the
 base's sign-off run, repeated the same and was stopped for lack of memory
 (28.8 GB) in its retry's first pass. Revision B's detailed route needs the
 machine without a sign-off run beside it.
+
+Run revb-rb11: one router session an attempt
+--------------------------------------------
+
+``make revb-route REVB_THREADS=8`` on the same ECO database (the base of
+``route-rb11``), with nothing else running on the machine, after
+``flow/revb_route.sh`` took over the retry: each detailed route is an
+OpenROAD session of its own, and a session that stops with ``DRT-1231``
+takes the wires off the named cell's nets, gives every unwired net guides
+from a global route beside the routed nets' demand, writes
+``build/revb/route_retry.odb`` and exits; the next session routes that
+database. The route stage's log::
+
+    revb route: attempt 1 of 4 reads build/revb/eco.odb
+    Route: 126383 nets with guides
+    [ERROR DRT-1231] Pin g_group\[2\].u_bank_group.g_tag\[0\].row_q\[9\]$_DFF_P_/D does not have access point
+    Route: DRT-1231 at g_group\[2\].u_bank_group.g_tag\[0\].row_q\[9\]$_DFF_P_, 5 of their nets lose their wires for a new session
+    ECO route: 125434 routed nets give their wires up for the global route
+    ECO route: 125434 routed nets have their wires and guides back
+    revb route: attempt 2 of 4 reads build/revb/route_retry_in.odb
+    Route: 126383 nets with guides
+    Route: 0 violations after detailed routing
+    Route: 0 signal and clock nets have no wires
+
+The first attempt repeated the earlier runs exactly (4,042 and 330
+violations after passes 0 and 1, then ``DRT-1231`` at the start of pass
+2). The second session read, after passes 0 to 4::
+
+    4088 325 244 40 0
+
+so the 330 markers that the in-session retry held through 13 passes were
+the stopped attempt's, not shorts in the layout. The route stage took
+3,575 s in all (two sessions of about 15 minutes of detailed routing each,
+the global route between them and the flavour session), with a peak of
+24.6 GB in the router.
+
+The flavour session on the extraction of that route::
+
+    Flavour: before ss setup WNS -15.5 ps, hold WNS 15.9 ps
+    Flavour: before ff setup WNS 170.4 ps, hold WNS 5.5 ps
+    Flavour: before 1 slew and capacitance violations
+    Flavour: revb_eco_cell_580/A: driver u_flit_check.replay_seq_q[1]$_DFFE_PP_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, slack -14.77 ps to met
+    Flavour: 8 flavour swaps
+    Flavour: after ss setup WNS 8.1 ps, hold WNS 15.9 ps
+    Flavour: after ff setup WNS 170.4 ps, hold WNS 5.5 ps
+    Flavour: after 0 slew and capacitance violations
+
+``make revb-gds`` (26 s), ``make revb-views`` (all views in
+``build/revb/views``; the timing models' ``clk`` tree path reads 206.2 to
+324.1 ps at SS, 161.4 to 276.6 ps at TT and 137.2 to 250.8 ps at FF, against
+the base's 204.8 to 323.6, 160.4 to 276.2 and 136.3 to 250.4 ps) and
+``make scan-sim SCAN_ODB=build/revb/final/allium_rxd.odb`` (``SCAN PASS``:
+chains 0 to 14 shift 1,325 to 1,327 flops, chain 15 holds still with only
+``clk`` running) followed. The layout, with the patch's 372 cells in red
+(362 gates and tap inverters and the 10 new flops; the repair's buffers are
+not marked; ``make revb-picture``):
+
+.. image:: images/revb_rb11.png
+   :width: 300
+   :alt: Revision B layout of run revb-rb11, ECO cells in red
+
+Its sign-off
+~~~~~~~~~~~~
+
+The revision B rows of ``signoff/pending`` were taken out before the run,
+and ``signoff run signoff/allium_rxd_revb.toml -j 8 --record`` ran on this
+layout alone on the machine but for ``make revb-views`` and the start of a
+rebuild (6,025 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    6 of 6 items passed, 52 s
+    PASS  bench        16 of 16 items passed, 99 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 156 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  mutants      2 of 2 items passed, 282 s
+    PASS  coverage     3 of 3 items passed, 283 s
+    PASS  frozen       6 of 6 items passed, 388 s
+    PASS  rtl          6 of 6 items passed, 469 s
+    PASS  grid         7 of 7 items passed, 965 s
+    PASS  gatesim      24 of 24 items passed, 1112 s
+    PASS  crossings    4 of 4 items passed, 1302 s
+    PASS  placement    4 of 4 items passed, 1368 s
+    PASS  power        4 of 4 items passed, 1554 s
+    PASS  lvs          7 of 7 items passed, 1644 s
+    PASS  drc          3 of 3 items passed, 1784 s
+    PASS  parasitics   3 of 3 items passed, 2865 s
+    PASS  electrical   13 of 13 items passed, 2865 s
+    PASS  slack        42 of 42 items passed, 2868 s
+    PASS  corners      11 of 11 items passed, 2868 s
+    PASS  macros       7 of 7 items passed, 4118 s
+    PASS  ir           2 of 2 items passed, 4372 s
+    PASS  exceptions   3 of 3 items passed, 5558 s
+    PASS  clocks       16 of 16 items passed, 5559 s
+    PASS  constrained  19 of 19 items passed, 5559 s
+    PASS  sdc          23 of 23 items passed, 5569 s
+    PASS  routing      5 of 5 items passed, 6025 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS allium_rxd_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures against the base's sign-off of ``route-rb11``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (sign-off)
+     - Base, ``route-rb11``
+     - Revision B, ``revb-rb11``
+   * - Setup at SS, func and shift (ps)
+     - +8.4, +65.7
+     - +8.1, +62.5
+   * - Hold at SS, TT and FF (ps)
+     - +6.5, +13.9, +5.6
+     - +4.5, +13.9, +5.5
+   * - Worst slew at SS (ps)
+     - 309.0 (``write_bus_c1_1419_repeater/A``)
+     - 309.0 (the same pin)
+   * - Port skew at SS, TT and FF (ps)
+     - 33.2, 32.2, 36.3
+     - 33.1, 32.1, 36.2
+   * - Clock slew at TT (ps), register clock pins
+     - 56.3, 19,902 register pins
+     - 56.3, 19,912 register pins
+   * - IR drop, VDD and VSS
+     - 2.23%, 2.04%
+     - 2.24%, 2.04%
+   * - Power at TT (mW)
+     - 182.0
+     - 182.1
+   * - Placed cells, cell area (um2), utilization
+     - 120,922, 19,338.3, 56.19%
+     - 121,259, 19,376.8, 56.24%
+   * - Wire length (um), vias
+     - 2,004,983, 1,672,149
+     - 2,018,870, 1,682,524
+   * - Routing, LVS, DRC deck
+     - clean
+     - clean (0 of 126,410 signal nets open, 0 shorts)
+   * - ECO (frozen check)
+     - -
+     - 614 cells added, 277 removed, 18 resized, 2 moved (0.0016% against
+       1%), 1,387 nets rerouted; clock tree, pins, pin order, ports and
+       outline unchanged
+
+The frozen check counts 18 resized cells and 1,387 rerouted nets, against
+the ECO stage's 14 resized base cells and 944 nets to reroute; the flavour
+session's swaps and the router's changes to base nets beside the new ones
+come after the stage, and which nets make up the difference was not read.
+Hold at SS reads +4.5 ps, 2.0 ps below the base, where the flavour session
+read +15.9 ps; that difference was not looked into. The worst slew, the
+clock slew and the port skew are on base pins and read as on the base.
+
+``flow/check_floorplan.tcl`` (the script of ``make check-final``) with
+``CHECK_ODB=build/revb/final/allium_rxd.odb``: 110 of 111 items pass, and
+utilization fails as on the base (56.24% against 52% within 2 points; the
+project's row ``check_final``). ``make check-pin-table
+PIN_ODB=build/revb/final/allium_rxd.odb`` passes: the interface document's
+pin tables match revision B's database.
+
+Revision B is therefore signed off on the layout of run ``revb-rb11``. What
+is still open: ``make signoff`` from a clean checkout, which builds and
+signs off both revisions in one run, has not run.

@@ -15,3 +15,20 @@ allium_rxd,setup_slack_ns,0.008373
 allium_rxd,synth_cells,91342
 allium_rxd,timed_endpoints,94310
 allium_rxd,wire_length_um,2.00498e+06
+allium_rxd_revb,bench_ack_latency_cycles,5
+allium_rxd_revb,bench_segment_latency_cycles,11
+allium_rxd_revb,bench_segments_per_kcycle,1562
+allium_rxd_revb,cell_area_um2,19376.8
+allium_rxd_revb,core_area_um2,79179
+allium_rxd_revb,die_area_um2,81678.8
+allium_rxd_revb,excepted_endpoints,2144
+allium_rxd_revb,exceptions,8
+allium_rxd_revb,hold_slack_ns,0.004461
+allium_rxd_revb,max_delays_ns,1
+allium_rxd_revb,moved_cells_percent,0.00164936
+allium_rxd_revb,period_ns,1
+allium_rxd_revb,power_mw,182.104
+allium_rxd_revb,setup_slack_ns,0.008121
+allium_rxd_revb,synth_cells,91924
+allium_rxd_revb,timed_endpoints,94350
+allium_rxd_revb,wire_length_um,2.01887e+06
