@@ -2,7 +2,8 @@
 
 REVB_BUILD := build/revb
 REVB_PATCHES := eco/revb_rtl.patch
-REVB_THREADS ?= 4
+# 8 threads, as in every recorded revision B run; a detailed route repeats exactly only at one thread count
+REVB_THREADS ?= 8
 REVB_START := $(FLOW_BUILD)/final/allium_rxd.odb
 REVB_START_NETLIST := $(FLOW_BUILD)/final/allium_rxd.v
 REVB_LIBERTY = \
