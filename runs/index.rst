@@ -371,14 +371,15 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
    * - ``util-wire`` (trial)
      - 215f63f and an uncommitted change
      - repeaters no larger than BUFx6f in every repair, through the
-       global-route repair (``runs/util_wire_buffers.rst``); utilization
-       52.97% at placement against 53.76%
-     - -86.5
+       second global-route repair (``runs/util_wire_buffers.rst``);
+       utilization 52.97% at placement against 53.76%, repeater area 0.92
+       points less after the second repair
+     - +15.3
      - -
-     - +1.6
+     - +10.0
      - 0
      - -
-     - 18,618.8 (``route-rb11`` at the same stage: 19,304.9)
+     - -
    * - ``cts-ndr-1`` (clock tree stage)
      - dc041cf
      - clock tree and repair on the placement of ``rebuild-2``, trunk
@@ -423,7 +424,7 @@ Records
 * ``rebuild_designed.rst``: the rebuild with the designed tree, the new grid and the lanes below the field, through global routing
 * ``cts_ndr.rst``: the clock tree rooted halfway to its sinks with SLVT shared levels and a longer trim ladder, the output-gate enable brought to its clones, and the wide-wire trunk that the estimate did not favour
 * ``route_eco.rst``: the ECO stage on the routed database: the extraction and the global router's incremental mode that broke its wires, and the full repair with a reroute that now reaches the router's third pass
-* ``util_wire_buffers.rst``: a trial of smaller wire repeaters against the final layout's utilization, through the global-route repair
+* ``util_wire_buffers.rst``: a trial of smaller wire repeaters against the final layout's utilization, through the second global-route repair
 * ``revb_eco.rst``: the revision B ECO on the routed base, proved equivalent; its detailed route, a router session an attempt, and its sign-off on the base of ``route-rb11`` (run ``revb-rb11``)
 * ``route_repair.rst``: the global route of the designed tree and the second repair on a whole new route
 * ``route_rb2.rst``: the detailed route of the designed tree and the sign-off command's layout checks on it

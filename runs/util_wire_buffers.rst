@@ -49,12 +49,19 @@ instance name and cell.
    * - Cells after the global-route repair
      - 118,842
      - 118,441
+   * - Second repair on a new global route: overflow, setup at SS, hold at
+       FF (ps)
+     - 0, +15.0, +10.0
+     - 0, +15.3, +10.0
+   * - Repeater area after the second repair (points), cells
+     - 2.64, 119,914
+     - 1.72, 119,275
 
-So the smaller repeaters take 0.79 points off at placement and 0.87 points
-by the global route, with the same or better setup and hold there and no
-overflow. Carried to the final layout that would read about 55.3%, still
-over the 54% that the check allows, so this alone does not close the row.
-The run's second repair at global route (``make route-repair``) was still
-running when this was written, and the trial went no further: a detailed
-route, a sign-off run and revision B's ECO on a changed base were not run,
-and ``route-rb11``'s flow stays as it was.
+So the smaller repeaters take 0.79 points off at placement, 0.87 points by
+the global route and 0.92 points after the second repair (``make
+route-repair``, 1,748 s), with the same or better setup and hold at every
+stage and no overflow. Carried to the final layout that would read about
+55.3%, still over the 54% that the check allows, so this alone does not
+close the row. The trial went no further: a detailed route, a sign-off run
+and revision B's ECO on a changed base were not run, and ``route-rb11``'s
+flow stays as it was.
