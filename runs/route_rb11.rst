@@ -182,3 +182,18 @@ the ``clk`` tree path in the timing models reads 204.8 to 323.6 ps at SS,
 ``make scan-sim SCAN_ODB=build/flow/final/allium_rxd.odb`` on this layout
 read ``SCAN PASS``: each core chain gave 256 bits out after exactly 1,326
 shifts, and the timer chain held still with only ``clk`` running.
+
+Repeated from a clean clone
+---------------------------
+
+In a clean clone of the repository at 2f514dd, with an empty build folder,
+``make route-repair`` and then ``make signoff`` (after a pull to 8911811,
+which changes no flow stage's input) rebuilt the base with an empty home
+directory. Every stage's input record through the second repair at global
+route matched ``route-rb11``'s (the files that ``make`` writes with each
+stage's input digests compare equal), and the route stage's own lines
+repeated ``route-rb11``'s: 0 violations after the first detailed route;
+the ECO repaired setup to +20.4 ps at SS, legalized 1,073 cells and routed
+2,213 nets again; 2 violations after its detailed route, whose 2 signal
+nets were routed once more. The rebuild's later stages and its two
+sign-off runs had not ended when this was written.
