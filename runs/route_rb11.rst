@@ -189,9 +189,12 @@ Repeated from a clean clone
 In a clean clone of the repository at 2f514dd, with an empty build folder,
 ``make route-repair`` and then ``make signoff`` (after a pull to 8911811,
 which changes no flow stage's input) rebuilt the base with an empty home
-directory. Every stage's input record through the second repair at global
-route matched ``route-rb11``'s (the files that ``make`` writes with each
-stage's input digests compare equal), and the route stage's own lines
+directory. Every stage's input record from synthesis to the route stage
+matched ``route-rb11``'s (the files that ``make`` writes with each stage's
+input digests compare equal). Since each record holds the digest of the
+database before it, the rebuild's databases through the second repair at
+global route are the same bytes as ``route-rb11``'s. The route stage's own
+lines
 repeated ``route-rb11``'s: 0 violations after the first detailed route;
 the ECO repaired setup to +20.4 ps at SS, legalized 1,073 cells and routed
 2,213 nets again; 2 violations after its detailed route, whose 2 signal
