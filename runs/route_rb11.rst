@@ -198,5 +198,10 @@ lines
 repeated ``route-rb11``'s: 0 violations after the first detailed route;
 the ECO repaired setup to +20.4 ps at SS, legalized 1,073 cells and routed
 2,213 nets again; 2 violations after its detailed route, whose 2 signal
-nets were routed once more. The rebuild's later stages and its two
-sign-off runs had not ended when this was written.
+nets were routed once more. The flavour stage read setup +8.4 ps at SS and
+hold +5.6 ps at FF, and the records of the flavour, final and GDS stages
+match too, so the rebuild's final database is the same bytes as
+``route-rb11``'s. The two GDS files differ in 1,456 bytes; the first
+differences lie in the date fields of the library and structure headers,
+and the rest were not read. The rebuild's views, its sign-off runs and
+revision B's stages had not ended when this was written.
