@@ -95,3 +95,8 @@ max = 11
 [[goal]]
 figure = "die_area_um2"
 max = 81680
+
+# clock tree, to match the neighbouring tiles: skew over the clock pins on the extracted layout, every mode and corner
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
