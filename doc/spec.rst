@@ -557,7 +557,10 @@ cycle.
    * - Output FIFO room
      - A read for port ``p`` is issued only while the reads in flight plus
        the entries held, speculative ones included, are fewer than the
-       output FIFO's entries
+       output FIFO's five entries. A speculative read for port ``p`` is
+       issued only while the port's speculative reads since the last
+       registered decision, in flight or held, are fewer than four, or in
+       cycle ``D+1`` itself
    * - Arbitration
      - By rank over the queues. The first eligible queue by rank takes its
        head's column and, if it can, ``k+1`` in the other column. A column
@@ -601,9 +604,12 @@ groups written in the cycle before last (section "Allocator").
 
 A speculative entry is never loaded into a port's output register, so
 ``segP_valid`` is never 1 for a segment of an undecided or rejected flit.
-Because a speculative read waits for every committed segment due on its
-column, speculative entries are always the youngest of their port, and a
-reject drops them by moving the FIFO's tail back over them.
+Speculative entries can therefore wait only in the four entries of the
+store behind the output register, which is why a port takes at most four
+speculative reads before the decision. Because a speculative read waits for
+every committed segment due on its column, speculative entries are always
+the youngest of their port, and a reject drops them by moving the FIFO's
+tail back over them.
 
 Because each queue's reads are issued in order across both columns, the
 segments enter the two ports in an order that is consistent with one single
@@ -782,7 +788,7 @@ results measured on them are in section "Verification".
      - Cycle 5
      - 8 cycles
    * - Segment latency, isolated flit
-     - Speculative reads fill the FIFO, first segment leaves in cycle 5,
+     - Four speculative reads per port, first segment leaves in cycle 5,
        six segments on one port
      - Cycle 10
      - 11 cycles
@@ -802,12 +808,14 @@ The ack is visible three cycles inside its bound.
 A flit puts at most six segments on one port. A queue with an odd count puts
 one extra segment on one port, and ten segments over three queues have at
 most two odd counts. An isolated flit's segments are read speculatively as
-they are written, so before its decision a port's five entries hold or await
-its first five segments there. The decision is registered at edge 4, the
-first of them is loaded into the output register at edge 5 and leaves in
-cycle 5, and the next four leave in cycles 6 to 9. The first entry is free
-again in cycle 6, the sixth read is issued then, and its segment leaves in
-cycle 10.
+they are written, so in cycles 0 to 3 a port takes up to four reads, which
+the store holds. The decision is registered at edge 4, the fifth read is
+issued in cycle 4, the first segment is loaded into the output register at
+edge 5 and leaves in cycle 5, and the next four leave in cycles 6 to 9. The
+first entry is free again in cycle 6, the sixth read is issued then, and its
+segment leaves in cycle 10. When the flit's beats are spread over more
+cycles, its decision comes later and a fifth speculative read on a port waits
+for it, so the store never holds more than four speculative entries.
 
 When a second flit follows back to back, its reads start only once the first
 flit's decision is registered, and both flits share each port's five

@@ -91,6 +91,7 @@ module rxd_reader (
   logic [1:0][2:0]  speculative_fill_q;
   logic [1:0]       room_held_q;
   logic [1:0]       room_released_q;
+  logic [1:0]       speculative_room_q;
   logic [2:0]       hold_q;
   logic             accept_q;
 
@@ -112,6 +113,7 @@ module rxd_reader (
   logic [1:0]       room_held_next;
   logic [1:0]       room_released_next;
   logic [1:0]       room;
+  logic [1:0]       speculative_room;
 
   logic [2:0]       issue_first;
   logic [2:0]       issue_second;
@@ -236,9 +238,11 @@ module rxd_reader (
   // Block groups written in the same SRAM cycle
   for (genvar q = 0; q < 3; q++) begin : g_blocked
     assign first_blocked[q] = write_set[{first_column[q], first_group_q[q]}] |
-                              (first_speculative_q[q] & committed_waiting[first_column[q]]);
+                              (first_speculative_q[q] & (committed_waiting[first_column[q]] |
+                                                         ~speculative_room[first_column[q]]));
     assign second_blocked[q] = write_set[{~first_column[q], second_group_q[q]}] |
-                               (second_speculative_q[q] & committed_waiting[~first_column[q]]);
+                               (second_speculative_q[q] & (committed_waiting[~first_column[q]] |
+                                                           ~speculative_room[~first_column[q]]));
     assign first_ready[q] = first_exists_q[q] & ~first_blocked[q] & room[first_column[q]];
     assign second_ready[q] = second_exists_q[q] & ~second_blocked[q] & room[~first_column[q]];
   end
@@ -246,6 +250,13 @@ module rxd_reader (
   // Find room in each output FIFO, from flags registered for both outcomes of the release
   for (genvar p = 0; p < 2; p++) begin : g_room
     assign room[p] = port_release[p] ? room_released_q[p] : room_held_q[p];
+  end
+
+  // Find room for a speculative read in each port's store
+  // A speculative entry is never loaded into the output register, so a port's speculative reads in flight and
+  // entries held must fit the four entries of its store. A registered decision clears them all.
+  for (genvar p = 0; p < 2; p++) begin : g_speculative_room
+    assign speculative_room[p] = speculative_room_q[p] | accept_q | reject_q;
   end
 
   // Rank the queues by older flits, then by the committed and the readable segments left up to three, then round robin
@@ -641,11 +652,15 @@ module rxd_reader (
       speculative_fill_q <= '0;
       room_held_q <= 2'b11;
       room_released_q <= 2'b00;
+      speculative_room_q <= 2'b11;
     end else begin
       fill_q <= fill_next;
       speculative_fill_q <= speculative_fill_next;
       room_held_q <= room_held_next;
       room_released_q <= room_released_next;
+      for (int p = 0; p < 2; p++) begin
+        speculative_room_q[p] <= speculative_fill_next[p] < 3'd4;
+      end
     end
   end
 
