@@ -15,7 +15,7 @@ include mk/revb.mk
 .PHONY: help test bench early check-floorplan check-final check-size signoff clean
 
 help:
-	@echo "make test             CI: lock, design, bench, coverage and mutants, flow to detailed placement, early sign-off, floorplan and pin-order checks"
+	@echo "make test             CI: lock, design, bench, coverage and mutants, flow to detailed placement, early sign-off, floorplan, pin-order and supply-strap checks"
 	@echo "make bench            sign-off bench runs on the RTL"
 	@echo "make model            Murphi protocol models (outside CI)"
 	@echo "make synth ... gds    flow stages, each with its checkpoint under build/flow (see the README)"
@@ -43,6 +43,7 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-pin-table PIN_ODB=$(CI_PLACED)
+	$(MAKE) check-supply-table SUPPLY_ODB=$(CI_PLACED)
 
 # hold the finished layout to the floorplan, size and scan targets
 FINAL_ODB := $(FLOW_BUILD)/final/allium_rxd.odb
@@ -67,7 +68,7 @@ signoff:
 	$(MAKE) gds || status=1; \
 	signoff run $(CONFIG) > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 & base_run=$$!; \
 	$(MAKE) views || status=1; \
-	for check in check-final check-pin-table check-size clock-report xcheck latency-seeds trace; do $(MAKE) $$check || status=1; done; \
+	for check in check-final check-pin-table check-supply-table check-size clock-report xcheck latency-seeds trace; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) scan-sim SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) revb-eco || status=1; \
 	wait $$base_run || status=1; \
@@ -76,6 +77,7 @@ signoff:
 	signoff run $(REVB_CONFIG) > $(SIGNOFF_LOGS)/signoff_revb.log 2>&1 & revb_run=$$!; \
 	$(MAKE) revb-views || status=1; \
 	$(MAKE) check-pin-table PIN_ODB=$(REVB_BUILD)/final/allium_rxd.odb || status=1; \
+	$(MAKE) check-supply-table SUPPLY_ODB=$(REVB_BUILD)/final/allium_rxd.odb || status=1; \
 	$(MAKE) scan-sim SCAN_ODB=$(REVB_BUILD)/final/allium_rxd.odb || status=1; \
 	wait $$revb_run || status=1; \
 	cat $(SIGNOFF_LOGS)/signoff_revb.log; \

@@ -124,6 +124,7 @@ uncertainty is 30 ps and hold uncertainty 10 ps on both clocks.
 
 The only crossing inside the block is the timer tick, which passes a
 two-flop synchronizer, so the two clocks can be asynchronous at the top.
+Keep ``tmr_clk`` running at 156.25 MHz while the link carries traffic.
 
 Resets
 ------
@@ -282,23 +283,70 @@ Supplies and IR drop
 --------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V
-(TT) or 0.77 V (FF). Each rail has eight straps on M9 that serve as its
-pins, 1.6 um wide at a pitch of 28.8 um and running from y = 2.151 to
-346.689 um.
+(TT) or 0.77 V (FF). Its supply pins are straps of the top mesh, which the
+table below gives for each rail and layer. The edges are the left edges of
+vertical straps and the bottom edges of horizontal ones, and the span is the
+stretch that the straps cover along their length, measured from the die's
+southwest corner. The table is written from the database by
+``make supply-table``, and ``make check-supply-table`` fails when it differs
+from the database. The grid is built at the floorplan stage, and no later
+stage changes it.
+
+.. supply table begin
+
+.. Written by flow/supply_table.tcl (make supply-table) from the layout database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 10 8 8 10 10 20 22 12
 
    * - Rail
-     - Left edges of the M9 straps (um)
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Edges (um)
+     - Span (um)
+     - Pins
    * - ``VDD``
-     - 8.96, 37.76, 66.56, 95.36, 124.16, 152.96, 181.76, 210.56
+     - M9
+     - 16
+     - 1.600
+     - 14.400
+     - x = 12.560 to 228.560
+     - y = 2.151 to 346.689
+     - Yes
+   * - ``VDD``
+     - M8
+     - 24
+     - 1.600
+     - 14.400
+     - y = 12.560 to 343.760
+     - x = 9.384 to 230.160
+     - No
    * - ``VSS``
-     - 5.36, 34.16, 62.96, 91.76, 120.56, 149.36, 178.16, 206.96
+     - M9
+     - 16
+     - 1.600
+     - 14.400
+     - x = 5.360 to 221.360
+     - y = 2.151 to 346.689
+     - Yes
+   * - ``VSS``
+     - M8
+     - 24
+     - 1.600
+     - 14.400
+     - y = 5.360 to 336.560
+     - x = 5.360 to 223.626
+     - No
 
-Sign-off measures the block's static drop with ideal supplies at all eight
-straps of each rail, so you must feed every strap. The limit of 3% per rail
+The ``VSS`` straps on M8 end at x = 223.190 or 223.626 um.
+
+.. supply table end
+
+Sign-off measures the block's static drop with ideal supplies at every M9
+strap of each rail, so you must feed every strap. The limit of 3% per rail
 (21 mV at 0.70 V) belongs to the block alone. The drop of your grid down to
 the straps comes on top, and your budget is what the chip allows at the cells
 less this 3%.

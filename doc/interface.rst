@@ -188,6 +188,7 @@ its ``laneN_valid`` is 1, and ``laneN_marker`` is 1 on each lane's word of
 beat 0 of a flit. The four lanes must show the same valid pattern, each
 delayed by at most ``DESKEW_DEPTH`` cycles against the others.
 ``DESKEW_DEPTH`` is 1, so the lanes may be skewed by one cycle at most.
+Idle cycles may fall between any two beats of a flit.
 
 A flit is 640 bytes in five beats, and each beat is one word from each lane.
 A beat is 1024 bits and a segment 512 bits.
@@ -339,8 +340,8 @@ sideband, and a rejected flit's configuration segments give none. The
 accesses take effect in order, one per cycle, after their flit is accepted.
 Each reply is on ``sb_cfg_*`` two cycles after its access takes effect. The
 first reply of a flit whose last beat is on the lane ports in cycle 0 comes
-in cycle 6 at the earliest, one cycle after its ack. The cycles at which the
-counters change are given in the specification, section "Configuration".
+in cycle 6, one cycle after its ack. The cycles at which the counters change
+are given in the specification, section "Configuration".
 The reply's ``sb_cfg_write`` and ``sb_cfg_addr`` repeat the request, and
 ``sb_cfg_data`` is the register's value after the access.
 

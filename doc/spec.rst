@@ -244,8 +244,9 @@ ALIGNED otherwise.
      - All four pop as beat 0 of a flit, and the state becomes ALIGNED
    * - HUNT
      - A push into a full FIFO
-     - Every FIFO and lane register is flushed and the state stays HUNT.
-       This is not counted
+     - Every word held in the FIFOs and lane registers is discarded, and
+       the lane registers load the pins at that edge as in every cycle. The
+       state stays HUNT. This is not counted
    * - ALIGNED
      - All four lanes have a head, and their markers are equal
      - All four pop as one beat
@@ -256,8 +257,10 @@ ALIGNED otherwise.
      - A push into a full FIFO
      - Alignment loss
 
-An alignment loss increments ALIGNMENT_LOSSES, flushes every FIFO and lane
-register, returns to HUNT, and aborts the flit in progress if there is one.
+An alignment loss increments ALIGNMENT_LOSSES, discards every word held in
+the FIFOs and lane registers, and the lane registers load the pins at that
+edge as in every cycle. The loss also returns the stage to HUNT and aborts
+the flit in progress if there is one.
 A flit is in progress from the pop of its beat 0 to the pop of its beat 4.
 
 A beat index counts the popped beats of a flit, and after beat 4 the next
@@ -646,6 +649,14 @@ the holdoff has passed when at least ``N+1`` tick edges have passed since the
 last request. After a core reset no episode is open and ``retry_count``
 starts saturated, so the holdoff counts as passed.
 
+The prescaler's first toggle comes at the 160th rising edge of ``tmr_clk``
+after the timer reset ends. A tick edge is counted at the third rising edge
+of ``clk`` after the toggle, or the fourth when the toggle comes close to an
+edge. A repeated request is decided in the cycle in which ``retry_count``
+first exceeds ``N`` and is on ``sb_replay`` two cycles later. A tick edge
+that would be counted at the edge ending a request's cycle is lost, because
+``retry_count`` restarts at 0 there.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
@@ -727,11 +738,11 @@ more configuration segments than free entries stages none of them and is an
 overflow.
 
 The committed entries of a flit decided in cycle ``D`` execute in order, one
-per cycle, from cycle ``D+1`` at the earliest. An entry that executes in
-cycle ``x`` has its reply registered in ``rxd_regs`` at edge ``x+1``, and the
-reply is on ``sb_cfg_*`` in cycle ``x+2``, with its configuration credit on
+per cycle, from cycle ``D+1``. An entry that executes in cycle ``x`` has its
+reply registered in ``rxd_regs`` at edge ``x+1``, and the reply is on
+``sb_cfg_*`` in cycle ``x+2``, with its configuration credit on
 ``sb_credit_cfg`` in the same cycle. The first reply of flit N is therefore
-in cycle 6 at the earliest. A flit carries at most four configuration
+in cycle 6. A flit carries at most four configuration
 segments, and the next flit that reaches its last beat is decided at least
 five cycles later, so the flit's accesses have taken effect by then. Only an
 abort can be decided in between. An access reads a register as it stands at
@@ -803,7 +814,10 @@ read is issued in cycle ``c``, and after the transfer at the end of cycle
 ``c+4``. One segment per cycle on a port therefore needs four entries. The
 fifth lets a single cycle without ``ready`` pass without stopping the reader.
 
-The ack is visible three cycles inside its bound.
+The ack is visible three cycles inside its bound. The segment latency bound
+holds for an isolated flit and for both flits of a back-to-back pair, with
+both ports ready. In a longer train at line rate a flit's segments can wait
+behind the earlier flits' and leave later.
 
 A flit puts at most six segments on one port. A queue with an odd count puts
 one extra segment on one port, and ten segments over three queues have at

@@ -71,6 +71,36 @@ check-pin-table-fault: $(PIN_ODB)
 		tail -5 build/pin_table_fault/check.log; echo "check-pin-table-fault: the check failed without the two swapped lines"; exit 1; \
 	fi
 
+# the database whose supply straps the integration notes list
+# The grid is built at the floorplan stage and no later stage changes it, so any stage's database serves.
+SUPPLY_ODB ?= $(FLOW_BUILD)/final/allium_rxd.odb
+SUPPLY_TABLE = SUPPLY_ODB=$(SUPPLY_ODB) $(OPENROAD) -no_init -exit flow/supply_table.tcl
+
+.PHONY: supply-table check-supply-table check-supply-table-fault
+
+# write the supply straps of the database into doc/integration.rst
+supply-table: $(SUPPLY_ODB)
+	SUPPLY_DOC=doc/integration.rst SUPPLY_TABLE_MODE=write $(SUPPLY_TABLE)
+
+# compare the supply straps in doc/integration.rst with the database
+check-supply-table: $(SUPPLY_ODB)
+	SUPPLY_DOC=doc/integration.rst SUPPLY_TABLE_MODE=check $(SUPPLY_TABLE)
+
+# halve every strap pitch in a copy of the document and expect the comparison to fail
+SUPPLY_FAULT_BUILD ?= build/supply_table_fault
+check-supply-table-fault: $(SUPPLY_ODB)
+	rm -rf $(SUPPLY_FAULT_BUILD) && mkdir -p $(SUPPLY_FAULT_BUILD)
+	sed -e '/^\.\. supply table begin/,/^\.\. supply table end/s/^     - 14\.400$$/     - 7.200/' \
+		doc/integration.rst > $(SUPPLY_FAULT_BUILD)/integration.rst
+	if SUPPLY_DOC=$(SUPPLY_FAULT_BUILD)/integration.rst SUPPLY_TABLE_MODE=check $(SUPPLY_TABLE) \
+			> $(SUPPLY_FAULT_BUILD)/check.log 2>&1; then \
+		echo "check-supply-table-fault: the changed pitches were not caught"; exit 1; \
+	elif grep "FAIL, 4 lines differ" $(SUPPLY_FAULT_BUILD)/check.log; then \
+		grep -A2 "Supply table: line" $(SUPPLY_FAULT_BUILD)/check.log; echo "check-supply-table-fault: caught"; \
+	else \
+		tail -5 $(SUPPLY_FAULT_BUILD)/check.log; echo "check-supply-table-fault: the check failed without the four changed lines"; exit 1; \
+	fi
+
 .PHONY: prove-mutants prove-mutants-fault
 
 # a surviving mutant that changes no output: bit 2 of the constant 4'hF in the restart candidate's same_free, per queue
