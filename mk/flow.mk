@@ -85,10 +85,27 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(call flow_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 
-# Measure insertion delay and skew on the clock tree
-clock-report: $(FLOW_BUILD)/cts.odb
-	$(call flow_stage,clock_report,CLOCK_ODB=$(FLOW_BUILD)/cts.odb $(OPENROAD) -no_init -exit flow/clock_report.tcl)
-	@cat $(FLOW_BUILD)/reports/clock_report_cts.txt
+# Measure insertion delay and skew, in one session for each corner and mode
+# It reads the final layout with the hand-off views' extraction (make views) and builds neither, so a missing
+# input fails it. For the tree stage's database on the placement estimate, give
+# CLOCK_ODB=$(FLOW_BUILD)/cts.odb CLOCK_PARASITICS=estimate CLOCK_NAME=cts.
+CLOCK_ODB ?= $(FLOW_BUILD)/final/allium_rxd.odb
+CLOCK_PARASITICS ?= $(FLOW_BUILD)/views/allium_rxd_CORNER.spef
+CLOCK_NAME ?= final
+CLOCK_CORNERS ?= ss tt ff
+CLOCK_MODES ?= func shift
+clock-report:
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@status=0; sections=; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+		name=clock_report_$(CLOCK_NAME)_$${corner}_$$mode; sections="$$sections $(FLOW_BUILD)/reports/$$name.txt"; \
+		rm -f $(FLOW_BUILD)/reports/$$name.txt; echo "clock report: $$corner $$mode started"; \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+			CLOCK_SECTION=$(FLOW_BUILD)/reports/$$name.txt $(OPENROAD) -no_init -exit flow/clock_report.tcl \
+			> $(FLOW_BUILD)/logs/$$name.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/$$name.log; status=1; }; \
+	done; done; \
+	tclsh flow/clock_report.tcl $(FLOW_BUILD)/reports/clock_report_$(CLOCK_NAME).txt $$sections || status=1; \
+	exit $$status
 
 # Draw the core clock's tree by arrival at SS
 clock-picture: $(FLOW_BUILD)/cts.odb
