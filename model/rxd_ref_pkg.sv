@@ -373,6 +373,7 @@ package rxd_ref_pkg;
     int          retry_lo;
     int          retry_hi;
     int          counters [REGISTERS];
+    int          cleared_edge [REGISTERS];
     int          total [REGISTERS];
     logic [31:0] control;
     logic [31:0] scratch;
@@ -483,7 +484,10 @@ package rxd_ref_pkg;
       last_request_out = -1000000;
       retry_lo = 0;
       retry_hi = 0;
-      for (int r = 0; r < REGISTERS; r++) counters[r] = 0;
+      for (int r = 0; r < REGISTERS; r++) begin
+        counters[r] = 0;
+        cleared_edge[r] = -1000000;
+      end
       control = 32'd3;
       scratch = 32'd0;
       effects.delete();
@@ -552,6 +556,7 @@ package rxd_ref_pkg;
       if (!armed) return;
 
       apply_effects(t);
+      execute_writes(t);
       check_outputs(t, r);
       take_snapshot(t);
 
@@ -687,10 +692,17 @@ package rxd_ref_pkg;
       effects.push_back(e);
     endfunction
 
-    function void count_up(int index);
+    // An increment at or before the edge of a clear is lost to it. The model learns of the increment of a repeated
+    // request late, from the sideband, so it also adds that increment to the snapshots of the cycles since its edge.
+    function void count_up(int index, int at, int t);
       int limit;
       total[index]++;
       limit = (index == REG_DUPLICATES) ? 255 : 65535;
+      for (int c = at; c < t; c++) begin
+        if (cleared_edge[index] >= at && cleared_edge[index] <= c) break;
+        if (snapshot[c % SNAP][index] < limit) snapshot[c % SNAP][index]++;
+      end
+      if (at <= cleared_edge[index]) return;
       if (counters[index] < limit) counters[index]++;
     endfunction
 
@@ -700,7 +712,7 @@ package rxd_ref_pkg;
       while (k < effects.size()) begin
         if (effects[k].at <= t) begin
           case (effects[k].kind)
-            EFFECT_COUNTER: count_up(effects[k].index);
+            EFFECT_COUNTER: count_up(effects[k].index, effects[k].at, t);
             EFFECT_E: e_out = effects[k].value;
             EFFECT_EPISODE: begin
               episode_out = effects[k].value != 0;
@@ -871,6 +883,33 @@ package rxd_ref_pkg;
       end
     endfunction
 
+    // Apply configuration writes at the edge that registers their replies (exec_cycle, the edge after the access),
+    // after that edge's increments. A clear then wins over an increment at the same edge, and an increment at the
+    // next edge counts.
+    function void execute_writes(int t);
+      foreach (config_queue[i]) begin
+        config_expect_t e;
+        e = config_queue[i];
+        if (e.exec_cycle == t && e.write && e.addr <= REG_DUPLICATES) begin
+          case (int'(e.addr))
+            REG_ID, REG_STATUS: ;
+            REG_CONTROL: control = {24'h0, e.data[7:0]};
+            REG_SCRATCH: scratch = e.data;
+            REG_DUPLICATES: begin
+              if (REVISION_B) begin
+                counters[REG_DUPLICATES] = 0;
+                cleared_edge[REG_DUPLICATES] = t;
+              end
+            end
+            default: begin
+              counters[e.addr] = 0;
+              cleared_edge[e.addr] = t;
+            end
+          endcase
+        end
+      end
+    endfunction
+
     // register read and write through a reply
     function void check_config(int t, port_record_t r);
       config_expect_t e;
@@ -891,7 +930,8 @@ package rxd_ref_pkg;
       if (e.exec_cycle + 1 != t) begin
         mismatch(t, $sformatf("configuration reply for %02h in cycle %0d, expected in cycle %0d", e.addr, t, e.exec_cycle + 1));
       end
-      x = t - 1;
+      // the access executed in cycle x and read the register as it stood in that cycle
+      x = t - 2;
       error = 0;
       data = 0;
       value_ok = 1;
@@ -900,18 +940,9 @@ package rxd_ref_pkg;
       end else if (e.write) begin
         case (int'(e.addr))
           REG_ID, REG_STATUS: error = 1;
-          REG_CONTROL: begin
-            control = {24'h0, e.data[7:0]};
-            data = control;
-          end
-          REG_SCRATCH: begin
-            scratch = e.data;
-            data = scratch;
-          end
-          REG_DUPLICATES: begin
-            if (REVISION_B) counters[REG_DUPLICATES] = 0;
-          end
-          default: counters[e.addr] = 0;
+          REG_CONTROL: data = {24'h0, e.data[7:0]};
+          REG_SCRATCH: data = e.data;
+          default: data = 0;
         endcase
       end else begin
         data = snapshot[x % SNAP][e.addr];

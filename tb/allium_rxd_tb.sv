@@ -109,6 +109,16 @@ module allium_rxd_tb;
   rxd_flit        access_flit;
   bit             access_pending;
 
+  // transfers and sideband events of one case
+  bit             watching;
+  int             watch_cycle [$];
+  int             watch_port [$];
+  logic [22:0]    watch_tag [$];
+  int             watch_ack_cycle [$];
+  int             watch_ack_seq [$];
+  int             watch_replay_cycle [$];
+  int             watch_replay_seq [$];
+
   // measurements
   bit             counting;
   int             window_segments;
@@ -218,6 +228,23 @@ module allium_rxd_tb;
     moved = valid & ready;
     core.transferred(moved, tags);
     if (counting) window_segments += int'(moved[0]) + int'(moved[1]);
+    if (watching) begin
+      for (int p = 0; p < 2; p++) begin
+        if (moved[p]) begin
+          watch_cycle.push_back(cycle);
+          watch_port.push_back(p);
+          watch_tag.push_back(tags[p]);
+        end
+      end
+      if (sb_ack_valid) begin
+        watch_ack_cycle.push_back(cycle);
+        watch_ack_seq.push_back(int'(sb_ack_seq));
+      end
+      if (sb_replay_valid) begin
+        watch_replay_cycle.push_back(cycle);
+        watch_replay_seq.push_back(int'(sb_replay_seq));
+      end
+    end
 
     // partner sees the sideband and drives the lanes
     // Before the block's first core reset its sideband comes from a random state (test resets), and a link
@@ -920,6 +947,10 @@ module allium_rxd_tb;
     end
     wait_drained(3000);
     partner.skew = '{0, 0, 0, 0};
+
+    // idle cycles inside flits, each case from a core reset
+    next_case();
+    idle_cycle_cases();
   endtask
 
   task automatic run_ports();
@@ -1252,14 +1283,50 @@ module allium_rxd_tb;
       wait_drained(2000);
     end
 
-    // configuration reads among line-rate traffic
+    // Delay the aborting beat 0 by 1 to 3 cycles, so that REPLAY_REQUESTS counts at edges 1 to 3 after its last clear
+    $display("cycle %0d: increments after a clear", cycle);
+    for (int late = 1; late <= 3; late++) begin
+      f = flit_of("RSWRSWRSWR");
+      f.set_config(1, 1, REG_ACCEPTED, 0);
+      f.set_config(3, 1, REG_REPLAY_REQUESTS, 0);
+      f.set_config(5, 1, REG_CRC_ERRORS, 0);
+      f.set_config(7, 1, REG_REPLAY_REQUESTS, 0);
+      partner.directed.push_back(f);
+      partner.plan_error(ERROR_NONE, 0);
+      partner.plan_spaced(ERROR_TRUNCATE, 4, '0, late);
+      partner.auto_flits = 2;
+      wait_drained(2000);
+      read_counters();
+      wait_drained(2000);
+    end
+
+    // Read the abort's counters around the edges that count it. After one and after three beats a read executes in
+    // the cycle that ends at such an edge, so it returns the value before the increment.
+    $display("cycle %0d: reads against increments", cycle);
+    for (int i = 1; i <= 4; i++) begin
+      f = flit_of("RSWRSWRSWR");
+      f.set_config(1, 0, REG_REPLAY_REQUESTS, 0);
+      f.set_config(3, 0, REG_FRAMING_ERRORS, 0);
+      f.set_config(5, 0, REG_REPLAY_REQUESTS, 0);
+      f.set_config(7, 0, REG_FRAMING_ERRORS, 0);
+      partner.directed.push_back(f);
+      partner.plan_error(ERROR_NONE, 0);
+      partner.plan_error(ERROR_TRUNCATE, i);
+      partner.auto_flits = 2;
+      wait_drained(2000);
+    end
+
+    // configuration reads among line-rate traffic with idle cycles inside flits
     $display("cycle %0d: configuration reads among traffic", cycle);
     partner.gap = 0;
     partner.rate_num = 25;
     partner.rate_den = 32;
+    partner.idle_percent = 30;
+    partner.idle_most = 3;
     partner.auto_kind = KIND_MIXED;
     partner.auto_flits = 120;
     wait_partner_idle(3000);
+    partner.idle_percent = 0;
   endtask
 
   task automatic run_resets();
@@ -1358,6 +1425,376 @@ module allium_rxd_tb;
     end
   endtask
 
+  // Idle cycles inside flits and late decisions. Segment 6 is the only response, so segments 0, 2, 4, 6 and 7 of the
+  // flit are due on port 0 in beats 0 to 3. With three or more idle cycles before the last beat, all five of their
+  // speculative reads can be issued before the decision.
+  localparam string LATE_CLASSES = "RRRRRRSRRR";
+
+  string          case_name;
+  bit             case_timing;
+  int             case_origin;
+  int             case_total [REGISTERS];
+
+  function automatic idle_t idle_of(int before_1, int before_2, int before_3, int before_4);
+    idle_t idle;
+    idle = '0;
+    idle[1] = 8'(before_1);
+    idle[2] = 8'(before_2);
+    idle[3] = 8'(before_3);
+    idle[4] = 8'(before_4);
+    return idle;
+  endfunction
+
+  // Watch the ports and the model's counters for one case
+  task automatic case_start(string name, bit timing);
+    case_name = name;
+    case_timing = timing;
+    watch_cycle.delete();
+    watch_port.delete();
+    watch_tag.delete();
+    watch_ack_cycle.delete();
+    watch_ack_seq.delete();
+    watch_replay_cycle.delete();
+    watch_replay_seq.delete();
+    partner.watched.delete();
+    partner.watching = 1;
+    watching = 1;
+    for (int r = 0; r < REGISTERS; r++) case_total[r] = refmodel.total[r];
+    $display("cycle %0d: case %s", cycle, name);
+  endtask
+
+  // Drain, then check the case against the partner's flits since the last core reset
+  task automatic case_end();
+    wait_drained(8000);
+    watching = 0;
+    partner.watching = 0;
+    case_origin = partner.watched.size() > 0 ? partner.watched[0].beat_cycle[0] : cycle;
+    print_case();
+    check_case_segments();
+    check_case_acks();
+  endtask
+
+  function automatic string tag_text(logic [22:0] tag);
+    return $sformatf("%s%0d(%0d)", string'(CLASS_LETTERS[int'(tag[22:21]) % 4]), int'(tag[20:13]), int'(tag[12:4]));
+  endfunction
+
+  // Print every flit, sideband event and segment of the case, in cycles from the first beat 0
+  function automatic void print_case();
+    string text;
+    foreach (partner.watched[i]) begin
+      rxd_transmission t;
+      t = partner.watched[i];
+      text = "";
+      for (int b = 0; b < t.beats; b++) text = {text, $sformatf(" %0d", t.beat_cycle[b] - case_origin)};
+      if (t.note.len() > 0) $display("case %s: seq %0d, %s, beats in cycles%s", case_name, t.seq, t.note, text);
+      else $display("case %s: seq %0d beats in cycles%s", case_name, t.seq, text);
+    end
+    text = "";
+    foreach (watch_ack_cycle[i]) text = {text, $sformatf(" %0d@%0d", watch_ack_seq[i], watch_ack_cycle[i] - case_origin)};
+    if (text.len() == 0) text = " none";
+    $display("case %s: acks%s", case_name, text);
+    text = "";
+    foreach (watch_replay_cycle[i]) text = {text, $sformatf(" %0d@%0d", watch_replay_seq[i], watch_replay_cycle[i] - case_origin)};
+    if (text.len() == 0) text = " none";
+    $display("case %s: replay requests%s", case_name, text);
+    for (int p = 0; p < 2; p++) begin
+      int shown;
+      shown = 0;
+      text = "";
+      foreach (watch_cycle[i]) begin
+        if (watch_port[i] == p && shown < 24) begin
+          text = {text, " ", tag_text(watch_tag[i]), $sformatf("@%0d", watch_cycle[i] - case_origin)};
+          shown++;
+        end
+      end
+      if (text.len() == 0) text = " none";
+      if (shown >= 24) text = {text, " and more"};
+      $display("case %s: seg%0d%s", case_name, p, text);
+    end
+  endfunction
+
+  // Every segment of the accepted flits leaves once, on port k mod 2, in count order per queue, and nothing else leaves
+  function automatic void check_case_segments();
+    int count [3];
+    logic [22:0] expected [$];
+    logic [22:0] seen [$];
+    int seen_cycle [$];
+    for (int p = 0; p < 2; p++) begin
+      for (int q = 0; q < 3; q++) begin
+        count = '{0, 0, 0};
+        expected.delete();
+        for (int n = 0; n < partner.next_seq; n++) begin
+          rxd_flit f;
+          if (!partner.history.exists(n)) begin
+            bench_error($sformatf("case %s: flit %0d not in the partner's history", case_name, n));
+            return;
+          end
+          f = partner.history[n];
+          for (int s = 0; s < 10; s++) begin
+            if (f.seg_valid[s] && f.seg_class[s] != CLASS_CONFIG) begin
+              if (f.seg_class[s] == q && count[q] % 2 == p) expected.push_back({2'(q), 8'(count[q]), 9'(f.seq), 4'(s)});
+              count[f.seg_class[s]]++;
+            end
+          end
+        end
+        seen.delete();
+        seen_cycle.delete();
+        foreach (watch_cycle[i]) begin
+          if (watch_port[i] == p && int'(watch_tag[i][22:21]) == q) begin
+            seen.push_back(watch_tag[i]);
+            seen_cycle.push_back(watch_cycle[i]);
+          end
+        end
+        for (int i = 0; i < seen.size() || i < expected.size(); i++) begin
+          if (i >= seen.size()) begin
+            bench_error($sformatf("case %s: seg%0d never carried %s index %0d", case_name, p, tag_text(expected[i]),
+                                  int'(expected[i][3:0])));
+            break;
+          end else if (i >= expected.size()) begin
+            bench_error($sformatf("case %s: seg%0d carried %s index %0d in cycle %0d after its last expected segment", case_name,
+                                  p, tag_text(seen[i]), int'(seen[i][3:0]), seen_cycle[i] - case_origin));
+            break;
+          end else if (seen[i] != expected[i]) begin
+            bench_error($sformatf("case %s: seg%0d carried %s index %0d in cycle %0d, expected %s index %0d", case_name, p,
+                                  tag_text(seen[i]), int'(seen[i][3:0]), seen_cycle[i] - case_origin, tag_text(expected[i]),
+                                  int'(expected[i][3:0])));
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // One ack per accepted flit, in order. With timing, the ack comes ACK_CYCLE cycles after the accepted copy's last
+  // beat and its segments at most SEGMENT_LATENCY_LIMIT cycles after it.
+  function automatic void check_case_acks();
+    int next;
+    int last_beat;
+    next = 0;
+    foreach (watch_ack_cycle[i]) begin
+      // a revision B duplicate repeats the last ack
+      if (REVISION_B && next > 0 && watch_ack_seq[i] == ((next - 1) & 511)) continue;
+      if (watch_ack_seq[i] != (next & 511)) begin
+        bench_error($sformatf("case %s: ack of %0d in cycle %0d, expected ack of %0d", case_name, watch_ack_seq[i],
+                              watch_ack_cycle[i] - case_origin, next & 511));
+        return;
+      end
+      if (case_timing) begin
+        last_beat = -1;
+        foreach (partner.watched[k]) begin
+          rxd_transmission t;
+          t = partner.watched[k];
+          if (t.seq == next && t.beats == 5 && t.beat_cycle[4] >= 0 && t.beat_cycle[4] < watch_ack_cycle[i]) last_beat = t.beat_cycle[4];
+        end
+        if (watch_ack_cycle[i] != last_beat + ACK_CYCLE) begin
+          bench_error($sformatf("case %s: ack of %0d in cycle %0d, expected in cycle %0d", case_name, next,
+                                watch_ack_cycle[i] - case_origin, last_beat + ACK_CYCLE - case_origin));
+        end
+        foreach (watch_cycle[k]) begin
+          if (int'(watch_tag[k][12:4]) == (next & 511) && watch_cycle[k] > last_beat + SEGMENT_LATENCY_LIMIT) begin
+            bench_error($sformatf("case %s: seg%0d carried %s in cycle %0d, %0d cycles after its last beat", case_name,
+                                  watch_port[k], tag_text(watch_tag[k]), watch_cycle[k] - case_origin,
+                                  watch_cycle[k] - last_beat));
+          end
+        end
+      end
+      next++;
+    end
+    if (next != partner.next_seq) begin
+      bench_error($sformatf("case %s: %0d flits acked, %0d expected", case_name, next, partner.next_seq));
+    end
+  endfunction
+
+  // the case's replay requests: the first in cycle at, none when at is negative, and no other
+  function automatic void expect_replay(int at, int seq);
+    if (at < 0) begin
+      if (watch_replay_cycle.size() != 0) bench_error($sformatf("case %s: %0d replay requests, none expected", case_name,
+                                                                watch_replay_cycle.size()));
+      return;
+    end
+    if (watch_replay_cycle.size() != 1) begin
+      bench_error($sformatf("case %s: %0d replay requests, one expected", case_name, watch_replay_cycle.size()));
+    end
+    if (watch_replay_cycle.size() > 0 && (watch_replay_cycle[0] != at || watch_replay_seq[0] != seq)) begin
+      bench_error($sformatf("case %s: replay request for %0d in cycle %0d, expected for %0d in cycle %0d", case_name,
+                            watch_replay_seq[0], watch_replay_cycle[0] - case_origin, seq, at - case_origin));
+    end
+  endfunction
+
+  // the model's count of one register over the case, against the figure that the specification gives
+  function automatic void expect_counted(string what, int address, int value);
+    if (refmodel.total[address] - case_total[address] != value) begin
+      bench_error($sformatf("case %s: model counted %0d %s, expected %0d", case_name,
+                            refmodel.total[address] - case_total[address], what, value));
+    end
+  endfunction
+
+  function automatic void expect_line_counts(int crc, int header, int alignment, int framing);
+    expect_counted("CRC errors", REG_CRC_ERRORS, crc);
+    expect_counted("header errors", REG_HEADER_ERRORS, header);
+    expect_counted("alignment losses", REG_ALIGNMENT_LOSSES, alignment);
+    expect_counted("framing errors", REG_FRAMING_ERRORS, framing);
+    expect_counted("overflows", REG_OVERFLOWS, 0);
+  endfunction
+
+  // beats of one transmission spaced as planned
+  function automatic void expect_spacing(rxd_transmission t, idle_t idle);
+    for (int b = 1; b < t.beats; b++) begin
+      if (t.beat_cycle[b] - t.beat_cycle[b - 1] != 1 + int'(idle[b])) begin
+        bench_error($sformatf("case %s: beat %0d of seq %0d in cycle %0d, %0d idle cycles after beat %0d planned", case_name, b,
+                              t.seq, t.beat_cycle[b] - case_origin, idle[b], b - 1));
+      end
+    end
+  endfunction
+
+  task automatic next_case();
+    read_counters();
+    wait_drained(2000);
+    core_reset(4);
+    wait_reset_done();
+  endtask
+
+  // Case A: an accepted flit whose last beat comes late
+  task automatic late_accept(string name, idle_t idle);
+    case_start(name, 1);
+    partner.plan_spaced(ERROR_NONE, 0, idle, 0);
+    send(LATE_CLASSES);
+    case_end();
+    if (partner.watched.size() != 1) bench_error($sformatf("case %s: %0d flits sent, 1 planned", name, partner.watched.size()));
+    else expect_spacing(partner.watched[0], idle);
+    expect_replay(-1, 0);
+    expect_line_counts(0, 0, 0, 0);
+    expect_counted("accepted flits", REG_ACCEPTED, 1);
+    next_case();
+  endtask
+
+  // Case B: four beats of a flit, a pause, then beat 0 of a good flit of the same sequence number aborts it
+  task automatic late_abort(string name, idle_t idle, int pause);
+    rxd_flit f;
+    case_start(name, 1);
+    partner.ignore_requests = 1;
+    f = flit_of(LATE_CLASSES);
+    f.seq = partner.next_seq & 511;
+    void'(partner.inject_spaced(f, ERROR_TRUNCATE, 4, idle, pause));
+    send("RRRRRRRRRR");
+    case_end();
+    if (partner.watched.size() != 2) begin
+      bench_error($sformatf("case %s: %0d flits sent, 2 planned", name, partner.watched.size()));
+      return;
+    end
+    expect_spacing(partner.watched[0], idle);
+    expect_replay(partner.watched[1].beat_cycle[0] + 4, 0);
+    expect_line_counts(0, 0, 0, 1);
+    expect_counted("accepted flits", REG_ACCEPTED, 1);
+    next_case();
+  endtask
+
+  // A late last beat with a CRC or header error, followed by the good copy
+  task automatic late_reject(string name, int kind, int late, int pause);
+    rxd_flit f;
+    idle_t idle;
+    case_start(name, 1);
+    partner.ignore_requests = 1;
+    idle = idle_of(0, 0, 0, late);
+    f = flit_of(LATE_CLASSES);
+    f.seq = partner.next_seq & 511;
+    void'(partner.inject_spaced(f.copy(), kind, 0, idle, pause));
+    partner.directed.push_back(f);
+    case_end();
+    if (partner.watched.size() != 2) begin
+      bench_error($sformatf("case %s: %0d flits sent, 2 planned", name, partner.watched.size()));
+      return;
+    end
+    expect_spacing(partner.watched[0], idle);
+    expect_replay(partner.watched[0].beat_cycle[4] + ACK_CYCLE, 0);
+    expect_line_counts(kind == ERROR_CRC, kind == ERROR_HEADER, 0, 0);
+    expect_counted("accepted flits", REG_ACCEPTED, 1);
+    next_case();
+  endtask
+
+  // One lane loses a word of a flit and the lanes pause. The next flit's beat 0 meets the lost word's lane ahead of the
+  // others, an alignment loss aborts the short flit and flushes that beat 0 with the lane registers, the rest of that
+  // flit is dropped while hunting, and the flit after it is found again. It and later flits are sequence errors
+  // until the partner resends from the replay request.
+  task automatic late_alignment_loss(string name, int beat, int pause);
+    int sent;
+    case_start(name, 1);
+    partner.plan_spaced(ERROR_DROP_WORD, beat, '0, pause);
+    send(LATE_CLASSES);
+    send("RSWRSWRSWR");
+    send("WWWWWSSSSS");
+    send("RRRRRRRRRR");
+    case_end();
+    sent = partner.watched.size();
+    if (sent < 6) begin
+      bench_error($sformatf("case %s: %0d flits sent, at least 6 expected", name, sent));
+      return;
+    end
+    $display("case %s: word of beat %0d dropped on lane %0d, beat 0 of seq %0d %0d cycles after the short flit", name, beat,
+             partner.watched[0].drop_lane, partner.watched[1].seq, partner.watched[1].beat_cycle[0] - partner.watched[0].beat_cycle[4]);
+    expect_replay(partner.watched[1].beat_cycle[0] + 4, 0);
+    expect_line_counts(0, 0, 1, 0);
+    expect_counted("accepted flits", REG_ACCEPTED, 4);
+    expect_counted("sequence errors", REG_SEQUENCE_ERRORS, sent - 6);
+    expect_counted("replay requests", REG_REPLAY_REQUESTS, 1);
+    next_case();
+  endtask
+
+  task automatic idle_cycle_cases();
+    int skews [3][4] = '{'{0, 0, 0, 0}, '{1, 0, 1, 0}, '{0, 1, 1, 1}};
+    int kinds [6] = '{ERROR_NONE, ERROR_CRC, ERROR_HEADER, ERROR_TRUNCATE, ERROR_DROP_WORD, ERROR_NONE};
+    partner.rate_num = 1;
+    partner.rate_den = 1;
+    partner.round_trip = 24;
+    wait_reset_done();
+
+    // accepted flits with idle cycles between their beats
+    late_accept("A", idle_of(0, 0, 0, 3));
+    late_accept("A, last beat two cycles late", idle_of(0, 1, 0, 2));
+    late_accept("A, an idle cycle before every beat", idle_of(1, 1, 1, 1));
+    late_accept("A, last beat four cycles late", idle_of(1, 0, 0, 4));
+    late_accept("A, last beat ten cycles late", idle_of(0, 0, 0, 10));
+
+    // a flit aborted by the next beat 0 after a pause
+    late_abort("B", '0, 4);
+    late_abort("B, idle cycles inside the short flit", idle_of(1, 0, 2, 0), 6);
+
+    // CRC and header errors decided late
+    for (int late = 2; late <= 4; late++) begin
+      late_reject($sformatf("CRC error, last beat %0d cycles late", late), ERROR_CRC, late, late - 2);
+      late_reject($sformatf("header error, last beat %0d cycles late", late), ERROR_HEADER, late, 4 - late);
+    end
+
+    // a lost word, a pause, and an alignment loss at the next beat 0
+    late_alignment_loss("alignment loss after a pause", 4, 5);
+    late_alignment_loss("alignment loss after a pause, word of beat 2", 2, 3);
+    late_alignment_loss("alignment loss after a pause, word of beat 1", 1, 9);
+
+    // random idle cycles inside flits, with lane skew and faults
+    case_start("random idle cycles", 0);
+    partner.auto_kind = KIND_MIXED;
+    partner.idle_percent = 40;
+    partner.idle_most = 5;
+    for (int batch = 0; batch < 3; batch++) begin
+      wait_drained(8000);
+      partner.skew = skews[batch];
+      partner.gap = batch;
+      $display("cycle %0d: random idle cycles, lane skew %0d %0d %0d %0d, gap %0d", cycle, skews[batch][0], skews[batch][1],
+               skews[batch][2], skews[batch][3], batch);
+      for (int i = 0; i < 16; i++) begin
+        int kind;
+        kind = kinds[$urandom_range(5, 0)];
+        partner.plan_spaced(kind, $urandom_range(4, 1), '0, $urandom_range(4, 0));
+      end
+      partner.auto_flits = 16;
+      wait_partner_idle(8000);
+    end
+    case_end();
+    partner.idle_percent = 0;
+    partner.gap = 0;
+    partner.skew = '{0, 0, 0, 0};
+  endtask
+
   // Main
   initial begin
     stopped = 0;
@@ -1365,6 +1802,7 @@ module allium_rxd_tb;
     bench_errors = 0;
     last_request_cycle = -1;
     counting = 0;
+    watching = 0;
     window_segments = 0;
     progress_every = 2000;
     garbage_until = 0;

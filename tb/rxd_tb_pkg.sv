@@ -17,10 +17,15 @@ package rxd_tb_pkg;
   localparam int ERROR_TRUNCATE = 5;
   localparam int ERROR_STALL = 6;
   localparam int ERROR_NO_MARKER = 7;
+  localparam int ERROR_DROP_WORD = 8;
+
+  // idle cycles on every lane before each beat of a flit, beat 0 unused
+  typedef logic [4:0][7:0] idle_t;
 
   typedef struct packed {
     logic       valid;
     logic [3:0] marker;
+    logic [3:0] drop;
     beat_t      beat;
   } schedule_entry_t;
 
@@ -32,6 +37,11 @@ package rxd_tb_pkg;
     int              stall_lane;
     int              stall_beat;
     int              stall_cycles;
+    int              drop_lane;
+    int              drop_beat;
+    idle_t           idle_before;
+    int              idle_after;
+    int              beat_cycle [5];
     int              seq;
     string           note;
 
@@ -43,6 +53,11 @@ package rxd_tb_pkg;
       stall_lane = 0;
       stall_beat = 0;
       stall_cycles = 0;
+      drop_lane = 0;
+      drop_beat = -1;
+      idle_before = '0;
+      idle_after = 0;
+      for (int b = 0; b < 5; b++) beat_cycle[b] = -1;
       seq = number;
       note = "";
     endfunction
@@ -87,6 +102,11 @@ package rxd_tb_pkg;
           markers[0] = 4'h0;
           note = "no marker";
         end
+        ERROR_DROP_WORD: begin
+          drop_lane = $urandom_range(3, 0);
+          drop_beat = argument;
+          note = "word dropped";
+        end
         default: ;
       endcase
     endfunction
@@ -119,6 +139,10 @@ package rxd_tb_pkg;
     int           auto_kind;
     int           error_plan [$];
     int           error_argument [$];
+    idle_t        idle_plan [$];
+    int           idle_after_plan [$];
+    int           idle_percent;
+    int           idle_most;
     rxd_transmission inject [$];
     bit           enabled;
 
@@ -133,6 +157,9 @@ package rxd_tb_pkg;
     rxd_transmission sending;
     bit           busy;
     int           sending_beat;
+    int           sending_wait;
+    bit           watching;
+    rxd_transmission watched [$];
     schedule_entry_t schedule [64];
     int           pointer [4];
     int           skew [4];
@@ -159,6 +186,9 @@ package rxd_tb_pkg;
       rate_acc = 0;
       min_interval = 0;
       gap = 0;
+      idle_percent = 0;
+      idle_most = 1;
+      watching = 0;
       round_trip = 24;
       max_unacked = 48;
       obey_credits = 1;
@@ -194,9 +224,12 @@ package rxd_tb_pkg;
       inject.delete();
       error_plan.delete();
       error_argument.delete();
+      idle_plan.delete();
+      idle_after_plan.delete();
       sending = null;
       busy = 0;
       sending_beat = 0;
+      sending_wait = 0;
       last_start = -1000;
       next_allowed = cycle;
       last_progress = cycle;
@@ -355,22 +388,45 @@ package rxd_tb_pkg;
       new_flits++;
       if (error_plan.size() > 0) begin
         t.apply_error(error_plan.pop_front(), error_argument.pop_front());
+        t.idle_before = idle_plan.pop_front();
+        t.idle_after = idle_after_plan.pop_front();
       end
       return t;
     endfunction
 
     function void plan_error(int kind, int argument);
+      plan_spaced(kind, argument, '0, 0);
+    endfunction
+
+    // a planned fault with idle cycles before the flit's beats and after its last
+    function void plan_spaced(int kind, int argument, idle_t idle, int after);
       error_plan.push_back(kind);
       error_argument.push_back(argument);
+      idle_plan.push_back(idle);
+      idle_after_plan.push_back(after);
     endfunction
 
     // a raw flit with any sequence number, sent ahead of the normal ones
     function void inject_flit(rxd_flit f, int kind, int argument);
+      void'(inject_spaced(f, kind, argument, '0, 0));
+    endfunction
+
+    function rxd_transmission inject_spaced(rxd_flit f, int kind, int argument, idle_t idle, int after);
       rxd_transmission t;
       void'(f.build());
       t = new(f.bits, f.seq);
       t.apply_error(kind, argument);
+      t.idle_before = idle;
+      t.idle_after = after;
       inject.push_back(t);
+      return t;
+    endfunction
+
+    // random idle cycles before beats 1 to 4
+    function void add_random_idle(rxd_transmission t);
+      for (int b = 1; b < 5; b++) begin
+        if ($urandom_range(99, 0) < idle_percent) t.idle_before[b] = t.idle_before[b] + 8'($urandom_range(idle_most, 1));
+      end
     endfunction
 
     // Lane words of one cycle
@@ -394,23 +450,34 @@ package rxd_tb_pkg;
           busy = 1;
           sending = next;
           sending_beat = 0;
+          sending_wait = 0;
           last_start = cycle;
           flits_sent++;
+          if (idle_percent > 0) add_random_idle(sending);
+          if (watching) watched.push_back(sending);
         end
       end
-      if (slot && busy) begin
+
+      // idle cycles inside a flit pass whether or not the cycle is a slot
+      if (busy && sending_wait > 0) begin
+        sending_wait--;
+      end else if (slot && busy) begin
         if ($test$plusargs("trace")) $display("partner: cycle %0d beat %0d of %0d seq %0d", cycle, sending_beat, sending.beats, sending.seq);
         entry.valid = 1;
         entry.beat = sending.bits[1024*sending_beat +: 1024];
         entry.marker = sending.markers[sending_beat];
+        if (sending_beat == sending.drop_beat) entry.drop[sending.drop_lane] = 1'b1;
         if (sending.stall_cycles > 0 && sending_beat == sending.stall_beat) begin
           stall_until[sending.stall_lane] = cycle + sending.stall_cycles;
         end
+        sending.beat_cycle[sending_beat] = cycle;
         sending_beat++;
         if (sending_beat >= sending.beats) begin
-          next_allowed = cycle + 1 + gap + (sending.stall_cycles > 0 ? 12 : 0);
+          next_allowed = cycle + 1 + gap + sending.idle_after + (sending.stall_cycles > 0 ? 12 : 0);
           busy = 0;
           sending = null;
+        end else begin
+          sending_wait = int'(sending.idle_before[sending_beat]);
         end
       end
       schedule[cycle % 64] = entry;
@@ -429,6 +496,8 @@ package rxd_tb_pkg;
             pointer[l]++;
           end
         end
+        // a dropped word leaves its lane idle in that cycle
+        if (e.drop[l]) e.valid = 1'b0;
         pins[l].valid = e.valid;
         pins[l].marker = e.valid & e.marker[l];
         pins[l].data = e.valid ? lane_word_of(e.beat, l) : {8{$urandom}};
