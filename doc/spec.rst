@@ -29,12 +29,15 @@ utilization, is a die of 234.144 by 348.840 um (81,679 um2) around a core of
 229.824 by 344.520 um (79,179 um2), with 2.16 um between core and die on each
 side. Open misses at freeze are listed in ``signoff/pending``.
 
-One change has been made since the freeze. The allocator's group order
-(section "Allocator") answers the latency-run seeds that took 12 cycles
-(``make latency-seeds``, pending row ``latency_seeds``). It changes only
-``rxd_alloc_candidate`` and ``rxd_bank_alloc``, keeps every port, and leaves
-the outline as it was. The architectural RTL of the trace match moved with
-it (section "Verification").
+Two changes have been made since the freeze, and both keep every port and
+the outline. The allocator's group order (section "Allocator", commit
+689dd0b) answers the latency-run seeds that took 12 cycles (``make
+latency-seeds``, pending row ``latency_seeds``) and changes only
+``rxd_alloc_candidate`` and ``rxd_bank_alloc``. The reader's limit of four
+speculative reads per port (section "Reader and output FIFOs", commit
+5fce652) answers the output FIFO overflow of a flit whose last beat comes
+late, which the ``alignment`` run's idle-beat cases fail without it, and
+changes only ``rxd_reader``.
 
 Data flow
 ---------
@@ -1895,7 +1898,11 @@ the ports. ``tb/README.rst`` describes each run in detail.
    * - ``alignment``
      - Lane skew up to ``DESKEW_DEPTH``, markers on one lane and inside a
        flit, lane stalls, flits without markers, and skew past the depth
-       while hunting
+       while hunting. Then flits with idle cycles between their beats: five
+       segments due on port 0 in beats 0 to 3 with the last beat up to 10
+       cycles late, a flit ended by a framing error after a pause, CRC and
+       header errors with the last beat 2 to 4 cycles late, an alignment
+       loss after a lost word and a pause, and 48 flits with random gaps
    * - ``ports``
      - Ready bubbles and long holds on both ports, single-queue flits, and
        three equally loaded queues drained in turn by the round robin
@@ -1907,8 +1914,9 @@ the ports. ``tb/README.rst`` describes each run in detail.
        a back-to-back copy of a configuration flit, a partner that ignores
        its credits, and the reader head cases of the pipeline model
    * - ``registers``
-     - Every register and access, errors, clear against increment, and reads
-       among traffic
+     - Every register and access, errors, clear against increment,
+       increments 1 to 3 cycles after a clear, reads in the cycle of an
+       increment, and reads among traffic with idle cycles between beats
    * - ``resets``
      - Each reset alone in mid-traffic and both together, at the minimum
        lengths, from a random start, around the tick crossing, with an
@@ -2005,16 +2013,20 @@ Each has been seen to fail on a deliberately bad input.
        candidate changes no output (``prove-mutants-fault`` inverts another
        bit of the same constant and gets a counterexample)
    * - ``make trace``
-     - The trace match against the architectural RTL, commit 689dd0b
+     - The trace match against the architectural RTL of ``tests/trace/arch``
+       (``trace-fault`` plants a change in a copy of the delivered RTL)
 
-The architectural RTL of the trace match is commit 689dd0b, the first RTL
-with the allocator's group order, which passes the whole bench. The order
-changes when segments leave, so the earlier architectural RTL, commit
-dfb982c, differs from it in every bench run. Commit 689dd0b changes only
-the allocator against cf7e97c, whose restructured read chain matched dfb982c
-in every run. The RTL of dfb982c with the two allocator files of 689dd0b also
-matches 689dd0b in all 11 runs, so the restructured chain stays cycle-exact
-with the new order.
+The architectural RTL of the trace match is ``rtl/`` with the plain forms
+in ``tests/trace/arch`` in place of the reader and of the allocation of one
+beat, the two units whose delivered form is built for timing. They are
+written from the rules of sections "Reader and output FIFOs" (with the rank
+and both room rules) and "Allocator" (with the group order), and the folder's
+own notes say why every other unit, the column read chain among them, is
+taken as delivered. The match covers every run of ``design.json``. A copy of
+the architectural reader with two rank terms swapped, and a copy of the
+delivered reader with five speculative reads allowed, each mismatch in most
+runs, although every bench run still passes on the first and all but
+``alignment`` on the second.
 
 The block is one flat level, so there is no flat timing across a hierarchy
 to check.

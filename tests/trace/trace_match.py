@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace match of the current RTL against the architectural RTL."""
+"""Trace match of the delivered RTL against the architectural RTL."""
 
 import json
 import os
@@ -11,6 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = Path(os.environ.get("TRACE_BUILD", ROOT / "build" / "trace"))
+ARCH_FILES = Path(os.environ.get("ARCH_RTL", ROOT / "tests" / "trace" / "arch"))
 
 
 def run(command, **options):
@@ -48,6 +49,25 @@ endmodule
 """)
 
 
+def architectural_rtl(design, folder):
+    # take rtl/ as delivered and put each architectural file in place of its namesake
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    names = [Path(f).name for f in design["files"]]
+    for name in names:
+        shutil.copyfile(ROOT / "rtl" / name, folder / name)
+    replaced = sorted(path.name for path in ARCH_FILES.glob("*.sv"))
+    if not replaced:
+        sys.exit(f"trace: no architectural files in {ARCH_FILES}")
+    for name in replaced:
+        if name not in names:
+            sys.exit(f"trace: {ARCH_FILES / name} has no namesake among the design files")
+        shutil.copyfile(ARCH_FILES / name, folder / name)
+    print(f"trace: architectural RTL is rtl/ with {', '.join(replaced)} from {ARCH_FILES}", flush=True)
+    return folder
+
+
 def build(name, rtl_dir, design, harness, bench_dir):
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -61,29 +81,43 @@ def build(name, rtl_dir, design, harness, bench_dir):
     return folder / "obj" / "sim"
 
 
-def first_difference(left, right):
+def shorten(value):
+    return value if len(value) <= 24 else value[:10] + ".." + value[-10:]
+
+
+def first_difference(left, right, ports):
+    # name the ports that differ in the first sample that differs
+    number = 0
     with open(left) as a, open(right) as b:
         for number, (line_a, line_b) in enumerate(zip(a, b), 1):
             if line_a != line_b:
-                return number, line_a.strip()[:160], line_b.strip()[:160]
-        rest_a, rest_b = a.read(), b.read()
+                words_a, words_b = line_a.split(), line_b.split()
+                if words_a[0] != words_b[0]:
+                    return number, words_a[0], ["sample time differs"]
+                names = ["time", *ports]
+                signals = [f"{names[i]} current {shorten(x)} arch {shorten(y)}"
+                           for i, (x, y) in enumerate(zip(words_a, words_b)) if x != y]
+                return number, words_a[0], signals
+        rest_a, rest_b = a.readline(), b.readline()
         if rest_a or rest_b:
-            return number + 1, rest_a[:160], rest_b[:160]
+            return number + 1, (rest_a or rest_b).split()[0], ["one trace ends early"]
     return None
 
 
 def main():
-    arch_commit = os.environ.get("ARCH_COMMIT") or sys.exit("trace: ARCH_COMMIT is not set")
     current_dir = Path(os.environ.get("CURRENT_RTL", ROOT / "rtl"))
     design = json.loads((ROOT / "design.json").read_text())
     period = design["clocks"][0]["period_ns"]
+    BUILD.mkdir(parents=True, exist_ok=True)
 
-    # extract the architectural RTL from its commit
-    arch_dir = BUILD / "arch_src"
-    arch_dir.mkdir(parents=True, exist_ok=True)
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", arch_commit, "rtl"],
-                             check=True, stdout=subprocess.PIPE).stdout
-    subprocess.run(["tar", "-x", "-C", str(arch_dir)], input=archive, check=True)
+    # copy the current RTL and assemble the architectural RTL, so that edits during the builds do not reach them
+    current_copy = BUILD / "current_src"
+    if current_copy.exists():
+        shutil.rmtree(current_copy)
+    current_copy.mkdir()
+    for name in design["files"]:
+        shutil.copyfile(current_dir / Path(name).name, current_copy / Path(name).name)
+    arch_dir = architectural_rtl(design, BUILD / "arch_src")
 
     # copy the bench once, so that both builds use the same bench even while it is edited
     bench_dir = BUILD / "bench_src"
@@ -92,31 +126,45 @@ def main():
         shutil.copyfile(ROOT / name, bench_dir / name)
 
     # build both with the same harness
+    ports = top_ports(current_copy / "allium_rxd.sv")
+    if ports != top_ports(arch_dir / "allium_rxd.sv"):
+        sys.exit("trace: the two tops have different ports")
     harness = BUILD / "allium_rxd_trace.sv"
-    write_harness(top_ports(current_dir / "allium_rxd.sv"), harness)
-    current_sim = build("current", current_dir, design, harness, bench_dir)
-    arch_sim = build("arch", arch_dir / "rtl", design, harness, bench_dir)
+    write_harness(ports, harness)
+    print(f"trace: current RTL is {current_dir}", flush=True)
+    current_sim = build("current", current_copy, design, harness, bench_dir)
+    arch_sim = build("arch", arch_dir, design, harness, bench_dir)
 
     # run every bench run on both and compare every port in every cycle
     failures = 0
     for plusargs in design["bench"]["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",")
         traces = {}
+        verdicts = {}
         for label, sim in (("current", current_sim), ("arch", arch_sim)):
             traces[label] = BUILD / f"{name}.{label}.trace"
-            run([str(sim), *plusargs.split(), f"+trace_file={traces[label]}", f"+period_ns={period}"],
-                cwd=ROOT, stdout=subprocess.DEVNULL)
+            log = BUILD / f"{name}.{label}.log"
+            command = [str(sim), *plusargs.split(), f"+trace_file={traces[label]}", f"+period_ns={period}"]
+            print("trace:", " ".join(command), flush=True)
+            with open(log, "w") as output:
+                status = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT).returncode
+            verdicts[label] = next((line.split(":")[0].strip() for line in open(log)
+                                    if line.startswith(("BENCH PASS", "BENCH FAIL"))), f"no verdict, exit {status}")
+        print(f"trace: {name}: bench current {verdicts['current']}, arch {verdicts['arch']}", flush=True)
         cycles = sum(1 for _ in open(traces["current"]))
-        difference = first_difference(traces["current"], traces["arch"])
+        difference = first_difference(traces["current"], traces["arch"], ports)
         if cycles == 0:
             print(f"trace: {name}: empty trace")
             failures += 1
         elif difference:
-            line, current, arch = difference
-            print(f"trace: {name}: MISMATCH at sample {line}\n  current {current}\n  arch    {arch}")
+            line, time, signals = difference
+            print(f"trace: {name}: MISMATCH at sample {line} (time {time})")
+            for signal in signals:
+                print(f"  {signal}")
             failures += 1
         else:
             print(f"trace: {name}: {cycles} cycles match")
+        sys.stdout.flush()
     print(f"trace: {len(design['bench']['plusargs']) - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
 
