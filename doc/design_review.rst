@@ -144,10 +144,14 @@ from the bench runs of ``runs/revb_eco.rst`` on the patched RTL.
        (``runs/route_rb9.rst``). On the routed layout of ``route-rb10``
        sign-off's clocks check passes (port skew 36.0 ps, TT clock slew
        56.3 ps) and hold holds by 5.9 ps at FF, but its ``clock_skew``
-       figure reads 108.3 ps (106.3 ps in ``route-rb9``), which no limit judges and whose pins the
+       figure reads 108.3 ps (106.3 ps in ``route-rb9``), whose pins the
        report does not list (``runs/route_rb10.rst``); 108.4 ps on the same
-       tree in ``route-rb11`` (port skew 36.3 ps, ``runs/route_rb11.rst``). Open until the
-       routed skew over every pin is measured against the 80 ps
+       tree in ``route-rb11`` (port skew 36.3 ps, ``runs/route_rb11.rst``).
+       The limits now hold that figure to 80 ps. On the extracted layout of
+       ``route-rb12``, ``make clock-report`` reads skew 132.4, 127.4 and
+       123.9 ps at SS, TT and FF over every register and macro clock pin,
+       and the latest pin at 362.7 ps at SS (``runs/route_rb12.rst``). Open
+       (``signoff/pending``)
    * - S1
      - A row that starts in column 1 and closes short after three segments in
        each column holds six. With seven credits per row, a flit within its

@@ -9,13 +9,14 @@ ports enter at the west end of the south edge. The ports and their behaviour
 are given in the interface document, and the pin order by edge in its
 section "Pin order".
 
-The base revision is signed off on the layout of run ``route-rb11``
-(``runs/route_rb11.rst``, the flow of commit 7a02a9f: ``SIGNOFF PASS``), and
-the figures below come from that layout unless a row names another run.
-Revision B is signed off on the layout of run ``revb-rb11``
-(``runs/revb_eco.rst``: ``SIGNOFF PASS``), its ECO on that base database.
-Its figures are given where they differ from the base's. Take the final
-figures from the views of the revision that you integrate.
+The figures below come from the base revision's layout of run
+``route-rb12`` (``runs/route_rb12.rst``, RTL of commit 5fce652, flow of
+commit 7a02a9f) unless a row names another run. That layout is not signed
+off yet (see the README), and revision B has no layout of the current RTL.
+The earlier layouts of both revisions (``route-rb11`` and ``revb-rb11``)
+carry the RTL before 5fce652, whose output FIFOs can overflow, so do not
+integrate them. Take the final figures from the views of the revision that
+you integrate.
 
 Hand-off views
 --------------
@@ -206,9 +207,8 @@ In the constraint files the mean is a register, given as the delay's
 ``-reference_pin``. It is the register whose clock arrives nearest the mean,
 chosen on the parasitics of the corner that is loaded. The hand-off files
 name the registers chosen at SS: in mode ``func`` for ``clk``,
-``u_read_xbar.g_port[0].g_entry[1].entry_q[337]`` in the base's views of
-``route-rb11`` and ``u_deskew.beat_data_q[845]`` in revision B's of
-``revb-rb11``, and ``u_timer.prescale_q[0]`` for ``tmr_clk`` in both. In run
+``g_group[6].u_bank_group.g_tag[31].row_q[6]`` in the base's views of
+``route-rb12``, and ``u_timer.prescale_q[0]`` for ``tmr_clk``. In run
 ``views-first`` (commit 78076dc), TT and FF chose other
 registers (``u_write_xbar.segment_a[417]`` and
 ``g_group[6].u_bank_group.g_tag[20].row_q[12]``), and sign-off chooses its
@@ -226,56 +226,55 @@ Insertion delay and skew
 
 The neighbouring tiles are balanced against this block's clock, so its
 insertion delay must be at most 350 ps and its skew within 80 ps, over every
-register and macro clock pin at each corner. The tree of ``route-rb10``
-meets both on the clock-tree stage's estimate, at SS and FF; TT was not
-measured. In ``route-rb9``, with the same tree script, the macros' clocks
-arrived 43.7 ps before to 15.7 ps after the registers' mean at SS, the
-groups nearest the clock pin earliest.
+register and macro clock pin at each corner. The tree of ``route-rb12``
+meets neither on the extracted layout: the skew is about 125 to 130 ps at
+every corner, and the latest pin at SS arrives 12.7 ps after the limit
+(``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 12 18 18
+   :widths: 34 18 18 18 12
 
    * - Figure (ps)
      - SS
      - TT
      - FF
      - Run
-   * - ``clk`` insertion, earliest, mean and latest, estimated wires
-     - 252.7, 300.2, 324.2
-     - not measured
-     - 164.1, 200.1, 239.7
-     - ``route-rb10``
-   * - ``clk`` skew, estimated wires
-     - 71.5
-     - not measured
-     - 75.6
-     - ``route-rb10``
-   * - ``clk`` mean arrival at the registers, extracted
-     - 277.4
-     - 220.5
-     - 190.3
-     - ``route-rb10``
+   * - ``clk`` arrival, earliest, mean and latest
+     - 230.3, 296.9, 362.7
+     - 179.2, 230.8, 306.6
+     - 151.6, 195.9, 275.6
+     - ``route-rb12``
+   * - ``clk`` skew
+     - 132.4
+     - 127.4
+     - 123.9
+     - ``route-rb12``
+   * - ``clk`` earliest early to latest late arrival
+     - 164.0
+     - 151.4
+     - 143.7
+     - ``route-rb12``
    * - ``clk`` tree path in the timing model, min to max, rising
-     - 204.8 to 323.6
-     - 160.4 to 276.2
-     - 136.3 to 250.4
-     - ``route-rb11``
-   * - ``tmr_clk`` mean arrival at the registers, extracted
-     - 52.1
-     - 38.7
-     - 31.1
-     - ``route-rb10``
+     - 199.2 to 333.2
+     - 156.3 to 283.5
+     - 133.7 to 256.3
+     - ``route-rb12``
+   * - ``tmr_clk`` arrival, earliest to latest
+     - 56.0 to 56.3
+     - 41.5 to 41.8
+     - 33.3 to 33.5
+     - ``route-rb12``
 
-The first two rows are from ``make clock-report`` on the clock-tree
-database of ``route-rb10``, which estimates the clock wires from placement;
-``route-rb11`` kept that tree. The mean arrivals are sign-off's, on the
-extracted layout (``route-rb11`` read 277.5, 220.5 and 190.4 ps for ``clk``
-and 52.1, 38.7 and 31.1 ps for ``tmr_clk``). The tree-path row is read from
-the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` on the
-``clk`` pin of ``make views`` on the layout of ``route-rb11``, each corner in
-a session of its own; the run ``views-first``, on an earlier tree, read
-494.5 to 653.3 ps at SS.
+The arrivals are from ``make clock-report`` on the final database with the
+SPEF of ``make views``, each corner and mode in an OpenROAD session of its
+own, over the 19,907 ``clk`` pins (16 of them on macros). They are late
+arrivals with the constraints' 5% derate, and the modes ``func`` and
+``shift`` read the same. The earliest pin is
+``u_flit_check.check_ack_q[8]`` and the latest
+``g_group[7].u_bank_group.access_q`` at every corner. The tree-path row is
+read from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+the ``clk`` pin of ``make views``, each corner in a session of its own.
 Balance the tile against the models of the revision that you integrate,
 rather than against the 350 ps limit, until the block meets it.
 
@@ -415,11 +414,11 @@ invert.
      - Clock
      - Flip-flops
      - Output
-   * - 0, 5 and 10
+   * - 0
      - ``clk``
-     - 1,325 each
+     - 1,325
      - Inverted
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 1 to 14
      - ``clk``
      - 1,326 each
      - Not inverted
@@ -429,35 +428,11 @@ invert.
      - Inverted
 
 The lengths and inversions are from ``make scan-sim`` on the final database
-of ``route-rb10``, which shifted a pattern through every chain; the run on
-``route-rb11``'s read the same. Revision B's ten new flip-flops join chains
-0 to 6 and 12, each next to a neighbour, so its chains differ; ``make
-scan-sim`` on its final database (run ``revb-rb11``) read these.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 20 20 35
-
-   * - Chains, revision B
-     - Clock
-     - Flip-flops
-     - Output
-   * - 0 to 6 and 12
-     - ``clk``
-     - 1,327 each
-     - Inverted
-   * - 7 to 9, 11, 13 and 14
-     - ``clk``
-     - 1,326 each
-     - Not inverted
-   * - 10
-     - ``clk``
-     - 1,325
-     - Inverted
-   * - 15
-     - ``tmr_clk``
-     - 11
-     - Inverted
+of ``route-rb12``, which shifted a pattern through every chain. A layout
+stitches its chains anew, so these figures hold for that layout only.
+Revision B's ECO adds ten flip-flops to the chains, each next to a
+neighbour, and its chains are read by ``make scan-sim`` on its own final
+database, which has not been built on this base yet.
 
 The modes are these.
 
@@ -534,17 +509,17 @@ change and may move at most 1% of the placed instances.
      - ``signoff/allium_rxd.toml``
      - ``signoff/allium_rxd_revb.toml``
    * - Signed off
-     - Run ``route-rb11``, flow of 7a02a9f
-     - Run ``revb-rb11``, flow of 2f514dd
+     - Not yet (run ``route-rb12``, RTL of 5fce652)
+     - Not yet (no layout on ``route-rb12``)
    * - Views written
-     - Run ``route-rb11`` (``runs/route_rb11.rst``)
-     - Run ``revb-rb11`` (``runs/revb_eco.rst``)
+     - Run ``route-rb12`` (``runs/route_rb12.rst``)
+     - None of the current RTL
    * - ``clk`` tree path in the timing model, min to max, rising
-     - 204.8 to 323.6 ps at SS, 160.4 to 276.2 at TT, 136.3 to 250.4 at FF
-     - 206.2 to 324.1 ps at SS, 161.4 to 276.6 at TT, 137.2 to 250.8 at FF
+     - 199.2 to 333.2 ps at SS, 156.3 to 283.5 at TT, 133.7 to 256.3 at FF
+     - The base's tree
    * - Scan chains
      - 1,325 or 1,326 flip-flops (chains 0 to 14)
-     - 1,325 to 1,327 flip-flops; chains 1 to 4, 6 and 12 now invert
+     - Ten flip-flops more
 
 The two revisions use the same cell name (``allium_rxd``) and the same file
 and library names, so keep each revision's views in their own folder. Use

@@ -1312,7 +1312,9 @@ with the default routing rule. Insertion delay must be at most 350 ps and
 skew within 80 ps, to match the neighbouring tiles. Skew is measured over
 every register and macro clock pin at each corner, so the macros are
 balanced with their registers: each macro's clock stands inside the
-registers' window, and the skew over both stays within the 80 ps.
+registers' window. The tree below does not meet either limit on the
+extracted layout of run ``route-rb12`` (skew 132.4 ps and latest pin 362.7 ps
+at SS, ``make clock-report``), so both are open in ``signoff/pending``.
 
 The macro inputs need 50 ps of hold, against about 40 ps of clock-to-output
 from a register at FF. The plan was one delay cell on each of a macro's 264
@@ -1997,7 +1999,8 @@ Each has been seen to fail on a deliberately bad input.
        (``scan-sim-fault`` skips one flop of chain 3)
    * - ``make clock-report``
      - Insertion delay at most 350 ps and skew within 80 ps over every
-       register and macro clock pin, at SS and FF
+       register and macro clock pin of the final layout, on the views' SPEF
+       at SS, TT and FF, each corner and mode in a session of its own
    * - ``make check-floorplan``, ``make check-final``
      - Utilization, aspect, SLVT share, macro field, orientation and
        keep-outs, pin sides, routing layers, scan chains and supply pins
