@@ -1,4 +1,5 @@
 # Allium-RXD supply strap table
+source [file join [file dirname [info script]] doc_table.tcl]
 set database $::env(SUPPLY_ODB)
 set document $::env(SUPPLY_DOC)
 set mode $::env(SUPPLY_TABLE_MODE)
@@ -167,42 +168,5 @@ if {$notes ne ""} {
 }
 lappend lines $end_marker
 
-# Find the marked section of the document
-set handle [open $document]
-set text [split [read $handle] \n]
-close $handle
-set first [lsearch -exact $text $begin_marker]
-set last [lsearch -exact $text $end_marker]
-if {$first < 0 || $last < $first} {
-    error "Supply table: $document has no section between '$begin_marker' and '$end_marker'"
-}
-set committed [lrange $text $first $last]
-
 # Write the table, or compare it with the document
-if {$mode eq "write"} {
-    set handle [open $document w]
-    puts -nonewline $handle [join [concat [lrange $text 0 [expr {$first - 1}]] $lines \
-        [lrange $text [expr {$last + 1}] end]] \n]
-    close $handle
-    puts "Supply table: [expr {[llength $lines] - 2}] lines written to $document"
-} elseif {$mode eq "check"} {
-    set differences 0
-    set count [expr {max([llength $lines], [llength $committed])}]
-    for {set line 0} {$line < $count} {incr line} {
-        if {[lindex $lines $line] ne [lindex $committed $line]} {
-            if {$differences < 5} {
-                puts "Supply table: line [expr {$first + $line + 1}] of $document"
-                puts "  document: [lindex $committed $line]"
-                puts "  database: [lindex $lines $line]"
-            }
-            incr differences
-        }
-    }
-    if {$differences} {
-        puts "Supply table: FAIL, $differences lines differ from $database"
-        exit 1
-    }
-    puts "Supply table: PASS, $document matches $database"
-} else {
-    error "Supply table: SUPPLY_TABLE_MODE must be write or check, not $mode"
-}
+doc_table "Supply table" $document $database $mode SUPPLY_TABLE_MODE $begin_marker $end_marker $lines
