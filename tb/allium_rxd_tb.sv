@@ -227,6 +227,9 @@ module allium_rxd_tb;
     seg_ready[1] = ready[1];
     moved = valid & ready;
     core.transferred(moved, tags);
+
+    // forget segments taken while the reset pin is low, since the block can still transfer up to its reset edge
+    if (!rst_n) core.reset();
     if (counting) window_segments += int'(moved[0]) + int'(moved[1]);
     if (watching) begin
       for (int p = 0; p < 2; p++) begin
