@@ -216,10 +216,11 @@ own at each corner. In the timing models every arc counts from the ``clk``
 pin itself, with the block's insertion delay inside.
 
 The port registers must be clocked within 50 ps of the mean at every corner
-(5% of the period). In run ``route-rb11`` the 2,213 port registers of
-``clk`` lay within 33.2 ps of the mean at SS, 32.2 ps at TT and 36.3 ps at FF
-(``route-rb10``: 33.0, 31.9 and 36.0 ps; revision B's ``revb-rb11``: 33.1,
-32.1 and 36.2 ps).
+(5% of the period). In run ``route-rb12`` 15 of the 2,207 port registers of
+``clk`` lie more than 50 ps from the mean at SS (56.8 ps, worst
+``u_sideband.sb_cfg_data[4]`` at 214.7 ps against a mean of 271.6 ps), so
+this target is open (``signoff/pending``). They sit near the clock root,
+among the early flops of the skew below.
 
 Insertion delay and skew
 ------------------------
@@ -350,10 +351,8 @@ strap of each rail, so you must feed every strap. The limit of 3% per rail
 the straps comes on top, and your budget is what the chip allows at the cells
 less this 3%.
 
-In run ``route-rb11`` the block drew 182.0 mW at TT in the workload run and
-dropped 2.23% on ``VDD`` (15.6 mV) and 2.04% on ``VSS`` (14.3 mV), against
-the 3%. Revision B (run ``revb-rb11``) drew 182.1 mW and dropped 2.24%
-(15.7 mV) and 2.04% (14.3 mV). The power is an estimate, because the SRAM's power is counted at the
+In run ``route-rb12`` the block drew 182.6 mW at TT in the workload run and
+dropped 2.28% (15.9 mV) at its worst rail, against the 3%. The power is an estimate, because the SRAM's power is counted at the
 3 mW per macro that the specification gives.
 
 Routing layers, pins and keep-outs

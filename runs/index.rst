@@ -368,6 +368,18 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0 (router); 0 (sign-off
        routing, LVS and deck)
      - 19,376.8
+   * - ``route-rb12``
+     - 5fce652
+     - every stage from an empty build folder for the RTL with four
+       speculative reads per port, flow of 7a02a9f, views, clock report on
+       the extraction and a whole sign-off run (``runs/route_rb12.rst``);
+       SIGNOFF FAIL (gate-level merge on a bench fault, port skew; slew and skew open)
+     - +8.0 (sign-off)
+     - 0 (sign-off)
+     - +5.9 (sign-off)
+     - 7 (92 in all)
+     - 0 after the first route, 0 after the ECO (router); 0 (sign-off routing, LVS and deck)
+     - 19,403.3
    * - ``util-wire`` (trial)
      - 215f63f and an uncommitted change
      - repeaters no larger than BUFx6f in every repair, through the
@@ -426,6 +438,7 @@ Records
 * ``route_eco.rst``: the ECO stage on the routed database: the extraction and the global router's incremental mode that broke its wires, and the full repair with a reroute that now reaches the router's third pass
 * ``util_wire_buffers.rst``: a trial of smaller wire repeaters against the final layout's utilization, through the second global-route repair
 * ``revb_eco.rst``: the revision B ECO on the routed base, proved equivalent; its detailed route, a router session an attempt, and its sign-off on the base of ``route-rb11`` (run ``revb-rb11``)
+* ``route_rb12.rst``: the base layout of the RTL with four speculative reads per port, its clock tree on the extraction and its sign-off run
 * ``route_repair.rst``: the global route of the designed tree and the second repair on a whole new route
 * ``route_rb2.rst``: the detailed route of the designed tree and the sign-off command's layout checks on it
 * ``rebuild3.rst``: the rebuild with the halfway trunk and the timer held north, through the second repair at global route

@@ -143,3 +143,51 @@ two-sided trim, no legalization or repair) read 53.5, 58.7 and 63.6 ps on
 the estimate, and cost macro-input hold at FF (+11.1 to +0.9 ps),
 macro-launched setup at SS and lane-input hold at FF. It was not carried to
 a layout.
+
+Sign-off
+--------
+
+``signoff run signoff/allium_rxd.toml -j 8 --record`` (signoff 1.6d) on the
+final layout, beside ``make views`` and ``make clock-report``, in 80
+minutes::
+
+    FAIL  gatesim      22 of 24 items passed, 1177 s
+    OPEN  electrical   7 of 13 items passed, 2448 s
+    FAIL  clocks       15 of 16 items passed, 4469 s
+            fail port_skew/func/SS/clk: 0.056826 ns (at most 0.05), u_sideband.sb_cfg_data[4]$_SDFFE_PP0P_/CLK at 0.2147, mean 0.2716; 15 of 2207 port registers over
+    PASS  routing      5 of 5 items passed, 4755 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail clock_skew_ns: 0.12449 (at most 0.08)
+    SIGNOFF FAIL allium_rxd (not signed off): 24 passed; failed: gatesim, clocks; open: electrical, goals
+
+================================ =============== ===============
+Figure                           ``route-rb11``  ``route-rb12``
+================================ =============== ===============
+Setup, func, SS (ps)             +8.4            +8.0
+Hold, FF (ps)                    +5.6            +5.9
+Slew pins over 320 ps (SS, FF)   0, 0            2, 9
+``clock_skew`` (ps)              108.4           124.5
+Port skew, SS (ps)               33.2            56.8
+TT clock slew (ps)               56.3            55.7
+IR drop (%)                      2.23            2.28
+Power, TT workload (mW)          182.0           182.6
+Cell area (um2)                  19,338.3        19,403.3
+================================ =============== ===============
+
+Slack, routing, LVS, the DRC deck, IR, equivalence, bench, coverage and
+mutants pass. The slew misses and the skew goal were on the pending list
+before the run. Port skew fails on 15 port registers near the clock root,
+the same early flops as the skew's early tail, and is now pending too. The
+sign-off's ``clock_skew`` (124.5 ps) lies between ``make clock-report``'s
+figures at TT and SS; which pins and arrivals it takes was not read.
+
+The gate-level ``merge`` run failed from initial state 1 on the synthesized
+netlist and 3 on the final one: 2 segments delivered, then both ports
+stalled. The block offered a segment from its random power-up state at the
+first reset edge, which the interface allows, and the bench's switch core,
+which reset its merge counters only when the reset pin fell, counted it and
+then waited for a count that never came. The RTL fails the same way from
+initial state 18 of 70, before and after 5fce652. Commit b4f3f09 resets the
+core in every cycle of the reset; merge then passes initial states 1 to 40
+in RTL and 1 to 3 on the synthesized netlist. The final netlist and a new
+sign-off run were not run with it.
