@@ -1517,6 +1517,52 @@ their signal nets are routed once more from a new global route; in
 below group 0's channel, which the sign-off routing check, the DRC deck and
 LVS do not find.
 
+Clock trim after routing
+------------------------
+
+Two ECO rounds on the extraction of the routed database trim the core
+clock's register arrivals and repair what is left of slew and hold
+(``flow/route_trim.tcl``, ``make trim1 trim2``). Each round edits, legalizes
+only its new cells, takes the wires off the changed nets, routes them
+globally beside the demand of every routed net and then in detail, one
+router session an attempt (``flow/eco_route.sh``); the flavour stage then
+runs once more on the second round's extraction. Arrivals are judged as
+sign-off's ``clock_skew_ns`` figure counts them: the register clock pins of
+``clk`` only, late at SS and early at FF, with the constraints' 5% derates
+taken out.
+
+* A register group (the registers of one leaf buffer or clock gate) whose
+  earliest arrival at SS lies more than 42 ps after the median is late, and a
+  buffer that drives only late groups' leaves is removed, so that they hang
+  from the net that fed it.
+* With the late groups set aside, each corner's latest arrival less 70 ps
+  (10 ps inside the limit) is that corner's floor. A group below the floor
+  at SS or FF gets up to three BUFx2 in front of its leaf buffer or clock
+  gate, each of the first flavour, from SLVT to RVT, that lifts the group
+  to the floor, or else of the slowest that keeps it under the latest
+  arrival. A group is judged on its arrivals before the edits plus the
+  delay from its first pad's input to its clock pin, since the nets that
+  an edit touches take the placement estimate.
+* Slew and capacitance are repaired with 20% margin, and in the second
+  round hold at FF down to 5 ps. The first round leaves hold alone: with the
+  removed buffers' spine on the estimate, the macros of groups 4 to 7 read
+  about 95 ps late, and a hold repair there would pad macro inputs for a
+  skew that the wires do not have.
+
+The macros are not trimmed: they hang from the branch drivers for the
+macro-to-crossbar setup paths, and their spread is the miss that
+``make clock-report`` still reads (``signoff/pending``, row
+``clock_report``).
+
+In run ``route-rb13`` the first round removed ``clock_driver_170`` and
+``clock_driver_171``, which carried four bank-group registers (``access_q``
+of groups 6 and 7, ``address_q[5]`` of group 6 and ``select_q`` of group 7)
+from the middle of ``clock_branch_15``'s 150 um spine to 327 to 345 ps at SS
+(median 282 ps), and padded 15 groups with 16 buffers, among them
+``clock_leaf_64``, whose 16 port registers of ``u_sideband``, ``u_deskew`` and
+``u_flit_check`` arrived at 219 ps at SS and made the port skew miss of
+``route-rb12``. Results: ``runs/route_rb13.rst``.
+
 Revision B
 ----------
 

@@ -1,9 +1,11 @@
 # Allium-RXD flavour repair on the routed database
-# The stage after the route stage. It extracts the route ECO's database in a session of its own, reads it with
-# that extraction, swaps cells between the L, R and SL flavours on the paths that still miss setup and at the
-# drivers of the pins that still break the slew or capacitance limit, and writes route.odb with its extraction
-# (route.spef). FLAVOUR_IN, FLAVOUR_SPEF and FLAVOUR_OUT name other files, and FLAVOUR_NETLIST also writes the
-# DEF and the netlist without fill and taps beside FLAVOUR_OUT (revision B's final database).
+# It extracts a routed database in a session of its own, reads it with that extraction, swaps cells between the
+# L, R and SL flavours on the paths that still miss setup and at the drivers of the pins that still break the
+# slew or capacitance limit, and writes the result. By default it reads the route stage's route_eco.odb, writes
+# its extraction to route.spef and the result to route.odb; FLAVOUR_IN, FLAVOUR_SPEF and FLAVOUR_OUT name other
+# files (the flow runs it after the route stage and again after the clock trim, mk/flow.mk), FLAVOUR_NAME the
+# reports' stem (route_flavour), and FLAVOUR_NETLIST also writes the DEF and the netlist without fill and taps
+# beside FLAVOUR_OUT (revision B's final database).
 # A swap keeps the footprint and the pin shapes, so no wire changes and the extraction stays the extraction of
 # the result. The ECO's other moves time their changed nets on the placement estimate, which reads the read
 # chains' nets between groups up to 73% short (route-rb9), so the last misses appear only on the extraction
@@ -14,6 +16,7 @@ set_thread_count $eco_threads
 set flavour_in [expr {[info exists ::env(FLAVOUR_IN)] ? $::env(FLAVOUR_IN) : "$build/route_eco.odb"}]
 set flavour_spef [expr {[info exists ::env(FLAVOUR_SPEF)] ? $::env(FLAVOUR_SPEF) : "$build/route.spef"}]
 set flavour_out [expr {[info exists ::env(FLAVOUR_OUT)] ? $::env(FLAVOUR_OUT) : "$build/route.odb"}]
+set flavour_name [expr {[info exists ::env(FLAVOUR_NAME)] ? $::env(FLAVOUR_NAME) : "route_flavour"}]
 
 # Extract in a session of its own, since extraction reorders the loaded database's wires (flow/extract.tcl)
 set ::env(EXTRACT_ODB) $flavour_in
@@ -34,7 +37,7 @@ foreach corner {ss ff} {
 
 source $repository/flow/repair_state.tcl
 proc report_flavour_state {label} {
-    report_repair_state Flavour route_flavour $label
+    report_repair_state Flavour $::flavour_name $label
 }
 report_flavour_state before
 
@@ -70,7 +73,7 @@ repair_timing -setup -sequence vt_swap -setup_margin $eco_flavour_margin -repair
 # flavour of its footprint, and keeps it only if the pin's slack improves and hold at FF stays where it was.
 set hold_before [sta::worst_slack -corner ff -min]
 set electrical_swaps 0
-foreach violator [electrical_violators $reports/route_flavour_violators.rpt] {
+foreach violator [electrical_violators $reports/${flavour_name}_violators.rpt] {
     lassign $violator pin_name slack
     set cell [violator_driver $pin_name]
     if {$cell eq ""} continue
@@ -78,7 +81,7 @@ foreach violator [electrical_violators $reports/route_flavour_violators.rpt] {
     if {![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} fast]} continue
     if {[llength [get_lib_cells -quiet */$fast]] == 0} continue
     replace_cell $cell $fast
-    set now [violator_slack $reports/route_flavour_violators.rpt $pin_name]
+    set now [violator_slack $reports/${flavour_name}_violators.rpt $pin_name]
     if {($now eq "met" || $now > $slack) && [sta::worst_slack -corner ff -min] >= min(0.0, $hold_before)} {
         puts "Flavour: $pin_name: driver [get_full_name $cell] from $old to $fast, slack $slack ps to $now"
         incr electrical_swaps

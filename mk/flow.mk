@@ -12,7 +12,7 @@ FLOW_SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
 FLOW_RUN = FLOW_BUILD=$(FLOW_BUILD) RTL_FILES="$(RTL_FILES)" DESKEW_DEPTH=$(DESKEW_DEPTH)
 
-.PHONY: synth floorplan scan gplace resize place cts clock-report clock-picture groute route-global route-repair route-eco route layer-rc final gds picture flow-clean FORCE
+.PHONY: synth floorplan scan gplace resize place cts clock-report clock-picture groute route-global route-repair route-eco route-flavour trim1 trim2 route layer-rc final gds picture flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -25,6 +25,9 @@ groute: $(FLOW_BUILD)/groute.odb
 route-global: $(FLOW_BUILD)/route_global.odb
 route-repair: $(FLOW_BUILD)/route_repair.odb
 route-eco: $(FLOW_BUILD)/route_eco.odb
+route-flavour: $(FLOW_BUILD)/route_flavour.odb
+trim1: $(FLOW_BUILD)/trim1.odb
+trim2: $(FLOW_BUILD)/trim2.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final/allium_rxd.odb
 gds: $(FLOW_BUILD)/final/allium_rxd.gds
@@ -50,7 +53,12 @@ $(FLOW_BUILD)/route_global.inputs: flow/route_global.tcl flow/layer_rc.tcl $(FLO
 $(FLOW_BUILD)/route_repair.inputs: flow/route_repair.tcl flow/moves.tcl flow/layer_rc.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_global.odb
 $(FLOW_BUILD)/route.inputs: flow/route.tcl flow/route_eco.tcl flow/repair_state.tcl flow/route_retry.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_repair.odb
 $(FLOW_BUILD)/route_flavour.inputs: flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_eco.odb
-$(FLOW_BUILD)/final.inputs: flow/final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb
+TRIM_COMMON := flow/route_trim.tcl flow/eco_changes.tcl flow/route_retry.tcl flow/repair_state.tcl flow/extract.tcl \
+	flow/layer_rc.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/trim1.inputs: $(TRIM_COMMON) $(FLOW_BUILD)/route_flavour.odb
+$(FLOW_BUILD)/trim2.inputs: $(TRIM_COMMON) $(FLOW_BUILD)/trim1.odb
+$(FLOW_BUILD)/trim_flavour.inputs: flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/trim2.odb
+$(FLOW_BUILD)/final.inputs: flow/final.tcl flow/final_write.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/gds.inputs: flow/gds.sh $(FLOW_BUILD)/final/allium_rxd.odb
 
 # Run one stage, keeping its log
@@ -126,8 +134,27 @@ $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
 # Swap flavours on the extraction of the routed database where setup, slew or capacitance still miss
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route_flavour.inputs
-	$(call flow_stage,route_flavour,$(OPENROAD) -no_init -exit flow/route_flavour.tcl)
+$(FLOW_BUILD)/route_flavour.odb: $(FLOW_BUILD)/route_flavour.inputs
+	$(call flow_stage,route_flavour,FLAVOUR_OUT=$@ $(OPENROAD) -no_init -exit flow/route_flavour.tcl)
+
+# Trim the clock tree and repair slew and hold on the extraction, in two ECO rounds, each routed in detail
+# The second round reads the first one's routed database with its own extraction (flow/route_trim.tcl).
+# $(1): round, $(2): input database, $(3): its extraction, $(4): 1 to extract the input first, split the nets
+# that break the slew limit and repair hold
+define trim_round
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
+	$$(call flow_stage,$(1),TRIM_IN=$(2) TRIM_SPEF=$(3) TRIM_EXTRACT=$(4) TRIM_HOLD=$(4) TRIM_SPLIT=$(4) TRIM_OUT=$(FLOW_BUILD)/$(1)_eco.odb \
+		TRIM_NAME=$(1) $(OPENROAD) -no_init -exit flow/route_trim.tcl)
+	$$(call flow_stage,$(1)_route,ECO_ROUTE_IN=$(FLOW_BUILD)/$(1)_eco.odb ECO_ROUTE_OUT=$$@ ECO_ROUTE_REPORT=$(1)_route \
+		ECO_ROUTE_THREADS=12 flow/eco_route.sh 4 $(OPENROAD) -no_init -exit)
+endef
+$(eval $(call trim_round,trim1,$(FLOW_BUILD)/route_flavour.odb,$(FLOW_BUILD)/route.spef,0))
+$(eval $(call trim_round,trim2,$(FLOW_BUILD)/trim1.odb,$(FLOW_BUILD)/trim1.spef,1))
+
+# Swap flavours once more on the extraction of the trimmed database
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/trim_flavour.inputs
+	$(call flow_stage,trim_flavour,FLAVOUR_IN=$(FLOW_BUILD)/trim2.odb FLAVOUR_SPEF=$(FLOW_BUILD)/trim2.spef \
+		FLAVOUR_OUT=$@ FLAVOUR_NAME=trim_flavour $(OPENROAD) -no_init -exit flow/route_flavour.tcl)
 
 # Fit the global-route estimate's layer RC to the kit's extraction of the detailed route
 # It rewrites flow/layer_rc.tcl, which is committed, so it runs only by hand.

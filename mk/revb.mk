@@ -62,12 +62,14 @@ $(REVB_BUILD)/eco.odb: flow/revb_eco.tcl flow/route_retry.tcl $(FLOW_COMMON) flo
 # Route the changed nets in detail and fill; the router loads the whole layout, so it takes the machine's lock
 # REVB_DETAILED_ROUTE=0 fills and writes the layout without the detailed route.
 REVB_DETAILED_ROUTE ?= 1
-# Each attempt is a session of its own (flow/revb_route.sh); REVB_ROUTE_ATTEMPTS bounds them.
+# Each attempt is a session of its own (flow/eco_route.sh); REVB_ROUTE_ATTEMPTS bounds them.
 REVB_ROUTE_ATTEMPTS ?= 4
-$(REVB_BUILD)/final/allium_rxd.odb: flow/revb_route.sh flow/revb_route.tcl flow/route_retry.tcl flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(REVB_BUILD)/eco.odb
-	$(call revb_stage,route,$(if $(filter 1,$(REVB_DETAILED_ROUTE)),flock $(REVB_LOCK)) env \
-		REVB_DETAILED_ROUTE=$(REVB_DETAILED_ROUTE) FLOW_BUILD=$(REVB_BUILD) flow/revb_route.sh $(REVB_ROUTE_ATTEMPTS) \
-		$(REVB_OPENROAD))
+$(REVB_BUILD)/final/allium_rxd.odb: flow/eco_route.sh flow/eco_route.tcl flow/revb_final.tcl flow/final_write.tcl flow/route_retry.tcl flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(REVB_BUILD)/eco.odb
+	$(call revb_stage,route,{ $(if $(filter 1,$(REVB_DETAILED_ROUTE)),flock $(REVB_LOCK) env \
+		ECO_ROUTE_IN=$(REVB_BUILD)/eco.odb ECO_ROUTE_OUT=$(REVB_BUILD)/eco_routed.odb ECO_ROUTE_REPORT=revb_route \
+		ECO_ROUTE_THREADS=$(REVB_THREADS) FLOW_BUILD=$(REVB_BUILD) flow/eco_route.sh $(REVB_ROUTE_ATTEMPTS) \
+		$(OPENROAD) -no_init -exit &&) \
+		env REVB_DETAILED_ROUTE=$(REVB_DETAILED_ROUTE) $(REVB_OPENROAD) flow/revb_final.tcl; })
 
 $(REVB_BUILD)/final/allium_rxd.gds: flow/gds.sh $(REVB_BUILD)/final/allium_rxd.odb
 	$(call revb_stage,gds,FLOW_BUILD=$(REVB_BUILD) flow/gds.sh)
