@@ -12,7 +12,7 @@ FLOW_SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
 FLOW_RUN = FLOW_BUILD=$(FLOW_BUILD) RTL_FILES="$(RTL_FILES)" DESKEW_DEPTH=$(DESKEW_DEPTH)
 
-.PHONY: synth floorplan scan gplace resize place cts clock-report clock-picture groute route-global route-repair route-eco route-flavour trim1 trim2 route layer-rc final gds picture flow-clean FORCE
+.PHONY: synth floorplan scan gplace resize place cts clock-report clock-picture groute route-global route-repair route-eco route-flavour trim1 trim2 trim-flavour route layer-rc final gds picture flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -28,6 +28,7 @@ route-eco: $(FLOW_BUILD)/route_eco.odb
 route-flavour: $(FLOW_BUILD)/route_flavour.odb
 trim1: $(FLOW_BUILD)/trim1.odb
 trim2: $(FLOW_BUILD)/trim2.odb
+trim-flavour: $(FLOW_BUILD)/trim_flavour.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final/allium_rxd.odb
 gds: $(FLOW_BUILD)/final/allium_rxd.gds
@@ -58,6 +59,8 @@ TRIM_COMMON := flow/route_trim.tcl flow/eco_changes.tcl flow/route_retry.tcl flo
 $(FLOW_BUILD)/trim1.inputs: $(TRIM_COMMON) $(FLOW_BUILD)/route_flavour.odb
 $(FLOW_BUILD)/trim2.inputs: $(TRIM_COMMON) $(FLOW_BUILD)/trim1.odb
 $(FLOW_BUILD)/trim_flavour.inputs: flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/trim2.odb
+$(FLOW_BUILD)/route_hold.inputs: flow/route_hold.tcl flow/eco_changes.tcl flow/eco_swaps.tcl flow/repair_state.tcl flow/layer_rc.tcl $(FLOW_COMMON) \
+	$(FLOW_BUILD)/trim_flavour.odb
 $(FLOW_BUILD)/final.inputs: flow/final.tcl flow/final_write.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/gds.inputs: flow/gds.sh $(FLOW_BUILD)/final/allium_rxd.odb
 
@@ -152,9 +155,14 @@ $(eval $(call trim_round,trim1,$(FLOW_BUILD)/route_flavour.odb,$(FLOW_BUILD)/rou
 $(eval $(call trim_round,trim2,$(FLOW_BUILD)/trim1.odb,$(FLOW_BUILD)/trim1.spef,1))
 
 # Swap flavours once more on the extraction of the trimmed database
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/trim_flavour.inputs
+$(FLOW_BUILD)/trim_flavour.odb: $(FLOW_BUILD)/trim_flavour.inputs
 	$(call flow_stage,trim_flavour,FLAVOUR_IN=$(FLOW_BUILD)/trim2.odb FLAVOUR_SPEF=$(FLOW_BUILD)/trim2.spef \
 		FLAVOUR_OUT=$@ FLAVOUR_NAME=trim_flavour $(OPENROAD) -no_init -exit flow/route_flavour.tcl)
+
+# Swap the slower flavour onto paths that still miss hold at FF on that extraction (no wire changes)
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route_hold.inputs
+	$(call flow_stage,route_hold,HOLD_IN=$(FLOW_BUILD)/trim_flavour.odb HOLD_SPEF=$(FLOW_BUILD)/trim2.spef \
+		HOLD_OUT=$@ $(OPENROAD) -no_init -exit flow/route_hold.tcl)
 
 # Fit the global-route estimate's layer RC to the kit's extraction of the detailed route
 # It rewrites flow/layer_rc.tcl, which is committed, so it runs only by hand.
