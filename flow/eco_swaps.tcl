@@ -1,5 +1,20 @@
-# Flavour swaps on a routed database: wire copies and the check that nothing else changed
-# Used by the hold stage (flow/route_hold.tcl), with the record of flow/eco_changes.tcl.
+# Flavour swaps on a routed database: reading it with its extraction, wire copies and the check that nothing else
+# changed. Used by the hold stage (flow/route_hold.tcl), with the record of flow/eco_changes.tcl.
+
+# Read a routed database with its extraction at SS and FF over a placement estimate, and prepare its timing
+# Without an estimate in place first, the resizer's first change crashes in the global router (flow/route_eco.tcl);
+# nets that an edit makes take the estimate.
+proc eco_read_routed {odb spef} {
+    read_db $odb
+    set ::clock_tree_built 1
+    prepare_timing
+    set_propagated_clock [all_clocks]
+    source $::repository/flow/layer_rc.tcl
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
 
 # Copy every net's wire, so that flavour swaps, which keep the pin shapes, can give each net its own wire back
 # A swap marks the cell's nets for the global router's incremental mode, which takes their wires off.

@@ -16,20 +16,12 @@ set hold_out $::env(HOLD_OUT)
 set hold_target 3.0
 set hold_rounds 40
 
-read_db $hold_in
-set ::clock_tree_built 1
-prepare_timing
-set_propagated_clock [all_clocks]
-set reports $build/reports
-file mkdir $reports
-source $repository/flow/layer_rc.tcl
-estimate_parasitics -placement
-foreach corner {ss ff} {
-    read_spef -corner $corner $hold_spef
-}
 source $repository/flow/repair_state.tcl
 source $repository/flow/eco_changes.tcl
 source $repository/flow/eco_swaps.tcl
+eco_read_routed $hold_in $hold_spef
+set reports $build/reports
+file mkdir $reports
 report_repair_state Hold route_hold before
 set record [eco_record]
 set copies [eco_copy_wires]
