@@ -148,9 +148,13 @@ from the bench runs of ``runs/revb_eco.rst`` on the patched RTL.
        report does not list (``runs/route_rb10.rst``); 108.4 ps on the same
        tree in ``route-rb11`` (port skew 36.3 ps, ``runs/route_rb11.rst``).
        The limits now hold that figure to 80 ps. On the extracted layout of
-       ``route-rb12``, ``make clock-report`` reads skew 132.4, 127.4 and
+       ``route-rb12``, ``make clock-report`` read skew 132.4, 127.4 and
        123.9 ps at SS, TT and FF over every register and macro clock pin,
-       and the latest pin at 362.7 ps at SS (``runs/route_rb12.rst``). Open
+       and the latest pin at 362.7 ps at SS (``runs/route_rb12.rst``). The
+       clock trim after routing (run ``route-rb13``) brings the latest pin
+       to 343.1 ps and the skew to 96.3, 98.2 and 101.4 ps, from the macros
+       of group 0 to those of group 7, and 85.0 ps at SS and 79.3 ps at FF
+       over the registers alone (``runs/route_rb13.rst``). Open
        (``signoff/pending``)
    * - S1
      - A row that starts in column 1 and closes short after three segments in

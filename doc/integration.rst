@@ -10,9 +10,10 @@ are given in the interface document, and the pin order by edge in its
 section "Pin order".
 
 The figures below come from the base revision's layout of run
-``route-rb12`` (``runs/route_rb12.rst``, RTL of commit 5fce652, flow of
-commit 7a02a9f) unless a row names another run. That layout is not signed
-off yet (see the README), and revision B has no layout of the current RTL.
+``route-rb13`` (``runs/route_rb13.rst``, RTL of commit 5fce652, the stages
+of run ``route-rb12`` to the detailed route, then the clock trim of commit
+8259afc) unless a row names another run. That layout is not signed off (see
+the README), and revision B has no layout of the current RTL.
 The earlier layouts of both revisions (``route-rb11`` and ``revb-rb11``)
 carry the RTL before 5fce652, whose output FIFOs can overflow, so do not
 integrate them. Take the final figures from the views of the revision that
@@ -207,8 +208,8 @@ In the constraint files the mean is a register, given as the delay's
 ``-reference_pin``. It is the register whose clock arrives nearest the mean,
 chosen on the parasitics of the corner that is loaded. The hand-off files
 name the registers chosen at SS: in mode ``func`` for ``clk``,
-``g_group[6].u_bank_group.g_tag[31].row_q[6]`` in the base's views of
-``route-rb12``, and ``u_timer.prescale_q[0]`` for ``tmr_clk``. In run
+``g_group[1].u_bank_group.g_tag[39].row_q[10]`` in the base's views of
+``route-rb13``, and ``u_timer.prescale_q[0]`` for ``tmr_clk``. In run
 ``views-first`` (commit 78076dc), TT and FF chose other
 registers (``u_write_xbar.segment_a[417]`` and
 ``g_group[6].u_bank_group.g_tag[20].row_q[12]``), and sign-off chooses its
@@ -216,21 +217,24 @@ own at each corner. In the timing models every arc counts from the ``clk``
 pin itself, with the block's insertion delay inside.
 
 The port registers must be clocked within 50 ps of the mean at every corner
-(5% of the period). In run ``route-rb12`` 15 of the 2,207 port registers of
-``clk`` lie more than 50 ps from the mean at SS (56.8 ps, worst
-``u_sideband.sb_cfg_data[4]`` at 214.7 ps against a mean of 271.6 ps), so
-this target is open (``signoff/pending``). They sit near the clock root,
-among the early flops of the skew below.
+(5% of the period). On the extraction of run ``route-rb13`` the worst of
+them lies 41.2 ps from the mean at SS (``u_deskew.lane_data_q[490]``) and
+35.2 ps at FF (a scratch session on the flow's extraction, without the
+derates; ``runs/route_rb13.rst``). In ``route-rb12``, before the clock trim,
+15 port registers near the clock root lay 56.8 ps from the mean at SS.
+Sign-off's clocks check passes on ``route-rb13``: port skew 36.6 ps at SS,
+31.7 at TT and 37.6 at FF.
 
 Insertion delay and skew
 ------------------------
 
 The neighbouring tiles are balanced against this block's clock, so its
 insertion delay must be at most 350 ps and its skew within 80 ps, over every
-register and macro clock pin at each corner. The tree of ``route-rb12``
-meets neither on the extracted layout: the skew is about 125 to 130 ps at
-every corner, and the latest pin at SS arrives 12.7 ps after the limit
-(``signoff/pending``).
+register and macro clock pin at each corner. The tree of ``route-rb13``
+meets the insertion limit (latest pin 343.1 ps at SS) but not the skew
+limit on the extracted layout: about 96 to 101 ps over every register and
+macro clock pin, from the macros of group 0 to those of group 7, and 85.0 ps
+at SS and 79.3 ps at FF over the registers alone (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -242,42 +246,43 @@ every corner, and the latest pin at SS arrives 12.7 ps after the limit
      - FF
      - Run
    * - ``clk`` arrival, earliest, mean and latest
-     - 230.3, 296.9, 362.7
-     - 179.2, 230.8, 306.6
-     - 151.6, 195.9, 275.6
-     - ``route-rb12``
+     - 246.9, 296.5, 343.1
+     - 192.0, 230.6, 290.2
+     - 160.4, 195.7, 261.9
+     - ``route-rb13``
    * - ``clk`` skew
-     - 132.4
-     - 127.4
-     - 123.9
-     - ``route-rb12``
+     - 96.3
+     - 98.2
+     - 101.4
+     - ``route-rb13``
    * - ``clk`` earliest early to latest late arrival
-     - 164.0
-     - 151.4
-     - 143.7
-     - ``route-rb12``
+     - 130.3
+     - 125.5
+     - 123.6
+     - ``route-rb13``
    * - ``clk`` tree path in the timing model, min to max, rising
-     - 199.2 to 333.2
-     - 156.3 to 283.5
-     - 133.7 to 256.3
-     - ``route-rb12``
+     - 214.1 to 314.6
+     - 166.3 to 267.9
+     - 140.4 to 243.3
+     - ``route-rb13``
    * - ``tmr_clk`` arrival, earliest to latest
      - 56.0 to 56.3
      - 41.5 to 41.8
      - 33.3 to 33.5
-     - ``route-rb12``
+     - ``route-rb13``
 
 The arrivals are from ``make clock-report`` on the final database with the
 SPEF of ``make views``, each corner and mode in an OpenROAD session of its
 own, over the 19,907 ``clk`` pins (16 of them on macros). They are late
 arrivals with the constraints' 5% derate, and the modes ``func`` and
-``shift`` read the same. The earliest pin is
-``u_flit_check.check_ack_q[8]`` and the latest
-``g_group[7].u_bank_group.access_q`` at every corner. The tree-path row is
-read from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` on
-the ``clk`` pin of ``make views``, each corner in a session of its own.
-Balance the tile against the models of the revision that you integrate,
-rather than against the 350 ps limit, until the block meets it.
+``shift`` read the same. The latest pin is the clock of
+``g_group[7].u_bank_group.u_sram_lo.u_macro`` at every corner; the earliest
+is ``g_group[0].u_bank_group.u_sram_lo.u_macro``'s at SS and
+``u_deskew.g_fifo[2].g_entry[0].entry_data_q[103]`` at TT and FF. The
+tree-path row is read from the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` on the ``clk`` pin of ``make views``, each corner in
+a session of its own. Balance the tile against the models of the revision
+that you integrate.
 
 Supplies and IR drop
 --------------------
@@ -351,7 +356,7 @@ strap of each rail, so you must feed every strap. The limit of 3% per rail
 the straps comes on top, and your budget is what the chip allows at the cells
 less this 3%.
 
-In run ``route-rb12`` the block drew 182.6 mW at TT in the workload run and
+In run ``route-rb13`` the block drew 182.8 mW at TT in the workload run and
 dropped 2.28% (15.9 mV) at its worst rail, against the 3%. The power is an estimate, because the SRAM's power is counted at the
 3 mW per macro that the specification gives.
 
@@ -426,8 +431,9 @@ invert.
      - 11
      - Inverted
 
-The lengths and inversions are from ``make scan-sim`` on the final database
-of ``route-rb12``, which shifted a pattern through every chain. A layout
+The lengths and inversions are from the script of ``make scan-sim`` on the
+final database of ``route-rb13``, which shifted a pattern through every
+chain. A layout
 stitches its chains anew, so these figures hold for that layout only.
 Revision B's ECO adds ten flip-flops to the chains, each next to a
 neighbour, and its chains are read by ``make scan-sim`` on its own final
@@ -508,13 +514,13 @@ change and may move at most 1% of the placed instances.
      - ``signoff/allium_rxd.toml``
      - ``signoff/allium_rxd_revb.toml``
    * - Signed off
-     - Not yet (run ``route-rb12``, RTL of 5fce652)
-     - Not yet (no layout on ``route-rb12``)
+     - Not yet (run ``route-rb13``, RTL of 5fce652)
+     - Not yet (no layout on ``route-rb13``)
    * - Views written
-     - Run ``route-rb12`` (``runs/route_rb12.rst``)
+     - Run ``route-rb13`` (``runs/route_rb13.rst``)
      - None of the current RTL
    * - ``clk`` tree path in the timing model, min to max, rising
-     - 199.2 to 333.2 ps at SS, 156.3 to 283.5 at TT, 133.7 to 256.3 at FF
+     - 214.1 to 314.6 ps at SS, 166.3 to 267.9 at TT, 140.4 to 243.3 at FF
      - The base's tree
    * - Scan chains
      - 1,325 or 1,326 flip-flops (chains 0 to 14)

@@ -1312,9 +1312,13 @@ with the default routing rule. Insertion delay must be at most 350 ps and
 skew within 80 ps, to match the neighbouring tiles. Skew is measured over
 every register and macro clock pin at each corner, so the macros are
 balanced with their registers: each macro's clock stands inside the
-registers' window. The tree below does not meet either limit on the
-extracted layout of run ``route-rb12`` (skew 132.4 ps and latest pin 362.7 ps
-at SS, ``make clock-report``), so both are open in ``signoff/pending``.
+registers' window. The tree below, trimmed after routing (section "Clock
+trim after routing"), does not meet the skew limit on the extracted layout
+of run ``route-rb13``: its register pins spread over 85.0 ps at SS and
+79.3 ps at FF, and with the macros ``make clock-report`` reads 96.3, 98.2 and 101.4 ps at
+SS, TT and FF (late arrivals with the 5% derate), from the macros of group 0
+to those of group 7. The latest pin arrives at 343.1 ps at SS, within the
+350 ps insertion limit. The misses are open in ``signoff/pending``.
 
 The macro inputs need 50 ps of hold, against about 40 ps of clock-to-output
 from a register at FF. The plan was one delay cell on each of a macro's 264
@@ -1561,7 +1565,20 @@ from the middle of ``clock_branch_15``'s 150 um spine to 327 to 345 ps at SS
 (median 282 ps), and padded 15 groups with 16 buffers, among them
 ``clock_leaf_64``, whose 16 port registers of ``u_sideband``, ``u_deskew`` and
 ``u_flit_check`` arrived at 219 ps at SS and made the port skew miss of
-``route-rb12``. Results: ``runs/route_rb13.rst``.
+``route-rb12``. On the extraction the bypass held (latest register 323.3 ps
+at SS), but the pads came out short of their estimate, and the second
+round's pads on the eight clock gates of ``u_deskew``'s FIFO 2 entry 0 left
+them 22 ps earlier than before, so the registers still spread over 85.0 ps
+at SS (79.3 ps at FF). Results: ``runs/route_rb13.rst``.
+
+The trim's hold repair works on the placement estimate before its route.
+A last stage (``flow/route_hold.tcl``, ``make route``) therefore reads the
+final extraction, and while the worst hold slack at FF is under +3 ps it
+swaps the first data cell of that path, from the launching register on,
+whose RVT flavour raises the endpoint and keeps setup at SS. A swap keeps
+the footprint and pin shapes, so no wire changes. On ``route-rb13``'s final
+database it took hold at FF from -0.8 to +3.7 ps with four swaps (a scratch
+session); that layout itself was built before the stage.
 
 Revision B
 ----------
@@ -1600,11 +1617,13 @@ The ECO patches the database with the cones of the register inputs that
 differ between revision B's netlist and the routed base's
 (``flow/revb_cones.py``), places, clocks and stitches the new cells beside
 their neighbours and repairs only them (``flow/revb_eco.tcl``), then
-routes the nets whose pins changed (``flow/revb_route.tcl``). You run it
+routes the nets whose pins changed (``flow/eco_route.tcl``, the same script
+as the base's clock trim) and fills and writes the layout
+(``flow/revb_final.tcl``). You run it
 with ``make revb-eco revb-route revb-gds``. The route step holds the lock
 file ``REVB_LOCK`` while it runs, so that routes which share a machine run
 one at a time. Each detailed route runs in an OpenROAD session of its own
-(``flow/revb_route.sh``, at most ``REVB_ROUTE_ATTEMPTS`` sessions). When the
+(``flow/eco_route.sh``, at most ``REVB_ROUTE_ATTEMPTS`` sessions). When the
 router stops with ``DRT-1231`` (a pin without an access point in its
 worker's box), the nets of each named cell lose their wires, every unwired
 net gets guides from a global route beside the routed nets' demand, and the

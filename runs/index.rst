@@ -380,6 +380,19 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 7 (92 in all)
      - 0 after the first route, 0 after the ECO (router); 0 (sign-off routing, LVS and deck)
      - 19,403.3
+   * - ``route-rb13``
+     - 8259afc
+     - the clock trim on ``route-rb12``'s routed database: two ECO rounds
+       (late trim buffers removed, early groups padded, slew nets split,
+       hold repaired), each routed in detail, flavour swaps, GDS, views,
+       clock report and a whole sign-off run (``runs/route_rb13.rst``);
+       SIGNOFF OPEN (hold -0.8 ps at FF on one scan link; clock_skew 81.2 ps)
+     - +7.9 (sign-off)
+     - 0 (sign-off)
+     - -0.8 (sign-off)
+     - 71 and 61 in all (global routes of both rounds)
+     - 0 after each round (router); 0 (sign-off routing, LVS and deck)
+     - 19,458.0
    * - ``util-wire`` (trial)
      - 215f63f and an uncommitted change
      - repeaters no larger than BUFx6f in every repair, through the
@@ -439,6 +452,7 @@ Records
 * ``util_wire_buffers.rst``: a trial of smaller wire repeaters against the final layout's utilization, through the second global-route repair
 * ``revb_eco.rst``: the revision B ECO on the routed base, proved equivalent; its detailed route, a router session an attempt, and its sign-off on the base of ``route-rb11`` (run ``revb-rb11``)
 * ``route_rb12.rst``: the base layout of the RTL with four speculative reads per port, its clock tree on the extraction and its sign-off run
+* ``route_rb13.rst``: the clock trim and slew split on ``route-rb12``'s routed database, in two ECO rounds, and its sign-off run
 * ``route_repair.rst``: the global route of the designed tree and the second repair on a whole new route
 * ``route_rb2.rst``: the detailed route of the designed tree and the sign-off command's layout checks on it
 * ``rebuild3.rst``: the rebuild with the halfway trunk and the timer held north, through the second repair at global route
