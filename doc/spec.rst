@@ -29,7 +29,7 @@ utilization, is a die of 234.144 by 348.840 um (81,679 um2) around a core of
 229.824 by 344.520 um (79,179 um2), with 2.16 um between core and die on each
 side. Open misses at freeze are listed in ``signoff/pending``.
 
-Two changes have been made since the freeze, and both keep every port and
+Three changes have been made since the freeze, and each keeps every port and
 the outline. The allocator's group order (section "Allocator", commit
 689dd0b) answers the latency-run seeds that took 12 cycles (``make
 latency-seeds``, pending row ``latency_seeds``) and changes only
@@ -37,7 +37,13 @@ latency-seeds``, pending row ``latency_seeds``) and changes only
 speculative reads per port (section "Reader and output FIFOs", commit
 5fce652) answers the output FIFO overflow of a flit whose last beat comes
 late, which the ``alignment`` run's idle-beat cases fail without it, and
-changes only ``rxd_reader``.
+changes only ``rxd_reader``. The third change gives the allocator's order
+the groups of the segments due at the reader (``due_group`` and
+``later_group``) and makes the short close follow the free counts alone
+(sections "Allocator" and "Reader and output FIFOs"). It answers a
+back-to-back pair whose segments left 13 cycles after its last beat, and
+changes ``rxd_alloc_candidate``, ``rxd_bank_alloc``, ``rxd_reader`` and the
+wiring in ``allium_rxd``.
 
 Data flow
 ---------
@@ -427,13 +433,18 @@ count. A segment's due column is its queue's ``k mod 2``, and its free set is
 the unused groups of its queue's open row in that column. A and B are
 allocated together, A first.
 
-A free set is taken in a fixed order. The groups that the allocator did not
-take in the cycle before come first, lowest first, and the groups that it
-took then come last, lowest first. The groups taken in the cycle before are
-those of the written beat one cycle earlier, from the allocation-result
-register ``result_group_write_q``, and none when that beat was absent or
-suppressed. A segment's first free group is the first of its free set in this
-order. A row that opens has every group free and takes the same order.
+A free set is taken in a fixed order of four tiers, each lowest first.
+Fresh groups come first, then the groups that the allocator took in the cycle
+before, then the later groups, and the due groups come last. The groups
+taken in the cycle before are those of the written beat one cycle earlier,
+from the allocation-result register ``result_group_write_q``, and none when
+that beat was absent or suppressed. The due groups are those of each queue's
+next two readable segments, and the later groups those of the two readable
+segments after them, as the reader's registers show them in the allocation
+cycle (``due_group`` and ``later_group``, section "Reader and output
+FIFOs"). A group in more than one tier counts in the last of them. A
+segment's first free group is the first of its free set in this order. A row
+that opens has every group free and takes the same order.
 
 .. list-table::
    :header-rows: 1
@@ -453,11 +464,12 @@ order. A row that opens has every group free and takes the same order.
        and A has another free group
      - Its first free group other than ``g``
      - ``g``
-   * - Different queues due in the same column, and both rows have only the
-       same group ``g`` free
+   * - Different queues due in the same column, and both rows have a single
+       free group there, ``g`` for A
      - ``g``
-     - B's row closes short with 6 or 7 segments. B opens its next row and
-       takes its first free group other than ``g``
+     - B's row closes short with 6 or 7 segments, whichever group it had
+       left. B opens its next row and takes its first free group other than
+       ``g``
 
 A and B of the same queue are always due in different columns. A segment
 whose free set is empty closes its queue's row as full, and the queue opens
@@ -482,48 +494,27 @@ Each group writes at most one segment per cycle, and a write always wins its
 group.
 
 The order only moves a segment within its column. Which row a segment takes,
-when a row closes and whether a beat overflows depend on the free sets alone,
-so the RTL derives them from the lowest free group as before, and only the
-group written follows the order.
+when a row closes and whether a beat overflows depend on the number of free
+groups alone, never on which groups they are, so the RTL derives them from
+the lowest free group as before, and only the group written follows the
+order. This is why B's row closes short whenever both rows have a single free
+group, and not only when it is the same one: the groups left in a row depend
+on the reader's heads through the order, while the counts do not.
 
-The order was added after the RTL freeze for the latency run's back-to-back
-pairs. With the lowest free group first, every queue fills its rows in the
-same order, so segments of different queues at the same place in their rows
-share a group. A read waits while its group is written, so a column whose
-only readable segment sits in group ``g`` loses a cycle for each write to
-``g``, and two such writes in a row hold it for two. The table follows seed
-14 of the latency run (``make latency-seeds``) before the order was added.
-Flit 408 (classes ``RSSSSSRRRR``) and flit 409 (``WSWRWRWSWW``) arrive back
-to back, and cycle 0 is the cycle of flit 408's last beat.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Cycle
-     - Allocator and reader
-   * - 2
-     - Flit 408's last beat takes groups 4 and 1 for request counts 167 and
-       168
-   * - 6
-     - Flit 409's write-data count 0 and response count 64 are both due in
-       column 0. Count 0 takes group 0, and count 64 group 1, the lowest of
-       its free groups 1 to 3
-   * - 7
-     - Write-data count 2 takes group 1 again, the lowest of its free groups
-       1 to 3. Count 167 is read in column 1. Count 168 is the only segment
-       that column 0 can read, and it waits for the write of cycle 6
-   * - 8
-     - Count 168 waits for the write of cycle 7
-   * - 9
-     - Count 168 is read, and it leaves in cycle 12 against the bound of 11
-
-With the order, write-data count 2 would pass over groups 0 and 1, taken in
-cycle 6, and take group 2, so count 168 would be read in cycle 8. In seeds 2
-and 3 the two writes were each the last free group of their rows in column 0,
-where no order can choose. The order changes the earlier picks there, so the
-rows no longer run out on the same group at the same time. It cannot remove
-every such case, and section "Sizes and margins" gives what is left.
+The order serves back-to-back pairs. A read waits while its group is
+written, and a queue's reads are issued in order across both columns, so a
+write to the group of a queue's next segment holds that segment and the one
+after it in the other column. With the lowest free group first, every queue
+would fill its rows in the same order, and segments of different queues at
+the same place in their rows would share a group. Taking the groups due at
+the reader last keeps the next two segments of every queue clear of writes
+wherever the free set has another group. The allocator cannot know which
+queues read in the allocation cycle, and a queue that reads there has its
+next segments due in the read cycle, so the groups of the two segments after
+the next two come before the due ones. Taking the groups written in the
+cycle before after the fresh ones keeps a head that such a write held from
+being held again. The order cannot choose where a row has a single free
+group left in the column. Section "Sizes and margins" gives what is left.
 
 Reader and output FIFOs
 -----------------------
@@ -591,6 +582,15 @@ cycle.
        that it continues in the next row. A read finds its segment's row from
        the row length at the time of the read
 
+The reader gives the allocator two masks of one bit per bank group.
+``due_group`` is set for the group of each queue's first and second readable
+segment from the head, and ``later_group`` for those of its third and
+fourth. Both are decoded from the lookahead of the next cycle into registers
+of their own, so that in each cycle they show the heads as they stand before
+that cycle's reads, and the allocator's order sees only registers (section
+"Allocator"). The lookahead finds the third and fourth segments within the
+head's row or among the first four of the row after it.
+
 The rank is formed from registers only. Each queue's count of committed and
 readable segments from the head on is registered with the head's lookahead as
 three bits each. A count per queue keeps the unread segments of flits older
@@ -603,10 +603,11 @@ whose only eligible heads are blocked stays idle. Round robin could serve a
 queue of one segment, or of the second flit, while the queue with most of the
 first flit's segments waited, so that queue's last segments met the next
 writes as well. Serving the oldest flit and the longest queue first gives
-each column the most heads to choose from in the cycles that follow. Two
-writes in a row to the group of a column's only head would hold that head
-for two cycles, which no order of reads avoids, so the allocator takes the
-groups written in the cycle before last (section "Allocator").
+each column the most heads to choose from in the cycles that follow. A write
+to the group of a column's only head holds that head, which no order of
+reads avoids, so the allocator takes the groups of the segments due at the
+reader last and those written in the cycle before after the fresh ones
+(section "Allocator").
 
 A speculative entry is never loaded into a port's output register, so
 ``segP_valid`` is never 1 for a segment of an undecided or rejected flit.

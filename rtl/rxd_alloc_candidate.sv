@@ -16,6 +16,9 @@ module rxd_alloc_candidate (
 
   // Groups taken by the beat of the cycle before
   input  logic [7:0]      recent,
+  // Groups of the reader's next two segments per queue, and of the two after them
+  input  logic [7:0]      due,
+  input  logic [7:0]      later,
 
   // Picks
   output logic            overflow,
@@ -48,6 +51,7 @@ module rxd_alloc_candidate (
   logic [2:0]      lone_single;
   logic [2:0][1:0][3:0] column_first;
   logic [2:0][1:0][3:0] column_next;
+  logic [1:0][3:0][3:0] ahead;
   logic [1:0][3:0] renew_first;
   logic [1:0][3:0] renew_next;
   logic [2:0][3:0] lone_first;
@@ -94,18 +98,50 @@ module rxd_alloc_candidate (
     return (queue[0] ? rows[0] : 6'd0) | (queue[1] ? rows[1] : 6'd0) | (queue[2] ? rows[2] : 6'd0);
   endfunction
 
+  // Take the first free group of a column in its order
+  function automatic logic [3:0] first_in_order(input logic [3:0] free, input logic [3:0][3:0] order_ahead);
+    logic [3:0] result;
+    for (int g = 0; g < 4; g++) begin
+      result[g] = free[g] & ((free & order_ahead[g]) == 4'd0);
+    end
+    return result;
+  endfunction
+
+  // Take the second free group of a column in its order
+  function automatic logic [3:0] second_in_order(input logic [3:0] free, input logic [3:0][3:0] order_ahead);
+    logic [3:0] result;
+    logic [3:0] earlier;
+    for (int g = 0; g < 4; g++) begin
+      earlier = free & order_ahead[g];
+      result[g] = free[g] & (earlier != 4'd0) & ((earlier & (earlier - 4'd1)) == 4'd0);
+    end
+    return result;
+  endfunction
+
   // Encode a one-hot group within its column
   function automatic logic [1:0] encode(input logic [3:1] one_hot);
     return {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
   endfunction
 
-  // Order the groups of a column that a new row opens, from the recent groups alone
-  // The free groups are taken lowest first, but those taken in the cycle before come last. A head that such a write
-  // blocked is usually still waiting, and a second write in a row to its group would hold it for another cycle.
-  // A beat takes at most two groups, so each column keeps at least two that are not recent.
-  for (genvar c = 0; c < 2; c++) begin : g_renew
-    assign renew_first[c] = lowest(~recent[4*c +: 4]);
-    assign renew_next[c] = lowest(~recent[4*c +: 4] & ~renew_first[c]);
+  // Order the groups of each column from registers alone
+  // Fresh groups come first, then those taken in the cycle before, then those of the third and fourth segments at
+  // the reader, and those of its next two come last, each tier lowest first. A read waits while its group is
+  // written, so a write to the group of a due segment would hold that segment and, through the order of its queue's
+  // reads, the next one. The third and fourth become due when their queue reads in this cycle, which is not known
+  // yet. The order is formed apart from the free sets, which then only select.
+  for (genvar c = 0; c < 2; c++) begin : g_order
+    logic [3:0][1:0] tier;
+
+    for (genvar g = 0; g < 4; g++) begin : g_tier
+      assign tier[g] = due[4*c + g] ? 2'd3 : later[4*c + g] ? 2'd2 : recent[4*c + g] ? 2'd1 : 2'd0;
+
+      for (genvar h = 0; h < 4; h++) begin : g_ahead
+        assign ahead[c][g][h] = (tier[h] < tier[g]) || (tier[h] == tier[g] && h < g);
+      end
+    end
+
+    assign renew_first[c] = first_in_order(4'hF, ahead[c]);
+    assign renew_next[c] = second_in_order(4'hF, ahead[c]);
   end
 
   // Derive each queue's candidate picks from its state alone
@@ -128,31 +164,15 @@ module rxd_alloc_candidate (
     assign lone_single[q] = (lone_free[q] & ~lone_pick[q]) == 4'd0;
 
     // Order the free groups of both columns, then select the due column last
-    // The order only moves a segment within its column, so the row, short-close and overflow logic keeps the
-    // plain lowest group above and its timing.
+    // The order only moves a segment within its column. The row, the short close and the overflow depend on the
+    // number of free groups alone, so that logic keeps the plain lowest group above and its timing.
+    // A full column opens a new row, which takes the order of a row with every group free.
     for (genvar c = 0; c < 2; c++) begin : g_column
       logic [3:0] used;
-      logic [3:0] fresh;
-      logic [3:0] fresh_first;
-      logic [3:0] fresh_second;
-      logic [3:0] free_first;
-      logic [3:0] free_second;
-      logic [3:0] stale_first;
 
-      // Find the first two groups among the fresh and among all free groups in parallel
-      // A full column opens a new row, which takes the order of the recent groups alone.
       assign used = state_used[q][4*c +: 4];
-      assign fresh = ~(used | recent[4*c +: 4]);
-      assign fresh_first = lowest(fresh);
-      assign fresh_second = lowest(fresh & ~fresh_first);
-      assign free_first = lowest(~used);
-      assign free_second = lowest(~used & ~free_first);
-      assign stale_first = lowest(~used & recent[4*c +: 4]);
-      assign column_first[q][c] = (used == 4'hF) ? renew_first[c] :
-                                  (fresh != 4'd0) ? fresh_first : free_first;
-      assign column_next[q][c] = (used == 4'hF) ? renew_next[c] :
-                                 (fresh_second != 4'd0) ? fresh_second :
-                                 (fresh != 4'd0) ? stale_first : free_second;
+      assign column_first[q][c] = (used == 4'hF) ? renew_first[c] : first_in_order(~used, ahead[c]);
+      assign column_next[q][c] = (used == 4'hF) ? renew_next[c] : second_in_order(~used, ahead[c]);
     end
 
     assign lone_first[q] = column[q] ? column_first[q][1] : column_first[q][0];
@@ -168,18 +188,17 @@ module rxd_alloc_candidate (
   end
 
   // Share one column between two queues, for every ordered pair
-  // B keeps its last free group, and its row closes one slot short only when both rows have the same single group.
+  // B keeps its last free group, and its row closes one slot short when both rows have a single free group there.
+  // The close follows from the free counts alone, whichever groups are left, so the order cannot change a row.
   for (genvar i = 0; i < 3; i++) begin : g_pair_a
     for (genvar j = 0; j < 3; j++) begin : g_pair_b
       logic conflict;
-      logic same_lowest;
       logic same_first;
       logic a_avoid;
       logic b_second;
 
       assign conflict = (i != j) && (column[i] == column[j]);
-      assign same_lowest = lone_pick[i] == lone_pick[j];
-      assign pair_short[i][j] = conflict & lone_single[i] & lone_single[j] & same_lowest;
+      assign pair_short[i][j] = conflict & lone_single[i] & lone_single[j];
       assign same_first = lone_first[i] == lone_first[j];
       assign a_avoid = conflict & ~lone_single[i] & lone_single[j] & same_first;
       assign b_second = conflict & ~lone_single[j] & same_first;
