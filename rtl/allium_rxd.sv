@@ -134,7 +134,6 @@ module allium_rxd
   // Allocator candidates and reader view
   logic [2:0][5:0]   head_row;
   logic [7:0]        due_group;
-  logic [7:0]        later_group;
   logic [1:0]        result_write;
   logic [1:0][2:0]   result_group;
   logic [1:0][5:0]   result_row;
@@ -291,7 +290,6 @@ module allium_rxd
     .reject_q           (reject_q),
     .head_row           (head_row),
     .due_group          (due_group),
-    .later_group        (later_group),
     .overflow           (buffer_overflow),
     .result_write       (result_write),
     .result_group       (result_group),
@@ -384,8 +382,7 @@ module allium_rxd
     .column_speculative (column_speculative),
     .column_queue       (column_queue),
     .column_count       (column_count),
-    .due_group          (due_group),
-    .later_group        (later_group)
+    .due_group          (due_group)
   );
 
   // Read crossbar and segment ports

@@ -16,9 +16,8 @@ module rxd_alloc_candidate (
 
   // Groups taken by the beat of the cycle before
   input  logic [7:0]      recent,
-  // Groups of the reader's next two segments per queue, and of the two after them
+  // Groups of the reader's next two segments per queue
   input  logic [7:0]      due,
-  input  logic [7:0]      later,
 
   // Picks
   output logic            overflow,
@@ -124,16 +123,15 @@ module rxd_alloc_candidate (
   endfunction
 
   // Order the groups of each column from registers alone
-  // Fresh groups come first, then those taken in the cycle before, then those of the third and fourth segments at
-  // the reader, and those of its next two come last, each tier lowest first. A read waits while its group is
-  // written, so a write to the group of a due segment would hold that segment and, through the order of its queue's
-  // reads, the next one. The third and fourth become due when their queue reads in this cycle, which is not known
-  // yet. The order is formed apart from the free sets, which then only select.
+  // Fresh groups come first, then those taken in the cycle before, and those due at the reader come last, each tier
+  // lowest first. A read waits while its group is written, so a write to the group of a due segment would hold that
+  // segment and, through the order of its queue's reads, the next one. The order is formed apart from the free sets,
+  // which then only select.
   for (genvar c = 0; c < 2; c++) begin : g_order
     logic [3:0][1:0] tier;
 
     for (genvar g = 0; g < 4; g++) begin : g_tier
-      assign tier[g] = due[4*c + g] ? 2'd3 : later[4*c + g] ? 2'd2 : recent[4*c + g] ? 2'd1 : 2'd0;
+      assign tier[g] = due[4*c + g] ? 2'd2 : recent[4*c + g] ? 2'd1 : 2'd0;
 
       for (genvar h = 0; h < 4; h++) begin : g_ahead
         assign ahead[c][g][h] = (tier[h] < tier[g]) || (tier[h] == tier[g] && h < g);

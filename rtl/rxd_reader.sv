@@ -34,9 +34,8 @@ module rxd_reader (
   output logic [1:0][1:0]   column_queue,
   output logic [1:0][7:0]   column_count,
 
-  // Groups of each queue's next two readable segments and of the two after them, for the allocator's order
-  output logic [7:0]        due_group,
-  output logic [7:0]        later_group
+  // Groups of each queue's next two readable segments, for the allocator's order
+  output logic [7:0]        due_group
 );
 
   localparam int HEAD = 0;
@@ -55,12 +54,9 @@ module rxd_reader (
     logic       second_at_start;
     logic [1:0] first_group;
     logic [1:0] second_group;
-    logic [1:0] third_group;
-    logic [1:0] fourth_group;
     logic       first_exists;
     logic       second_exists;
     logic       third_exists;
-    logic       fourth_exists;
     logic       first_committed;
     logic       second_committed;
     logic       third_committed;
@@ -143,7 +139,7 @@ module rxd_reader (
   logic [2:0][3:0]  head_length;
   logic [2:0][15:0] following_record;
   logic [2:0][3:0]  following_length;
-  logic [2:0][7:0]  after_following_start;
+  logic [2:0][3:0]  after_following_start;
 
   logic             reject_next;
   logic             accept_next;
@@ -158,7 +154,7 @@ module rxd_reader (
   logic [2:0][3:0][5:0]  candidate_following;
   logic [2:0][3:0][15:0] candidate_record;
   logic [2:0][3:0][3:0]  candidate_length;
-  logic [2:0][3:0][7:0]  candidate_start;
+  logic [2:0][3:0][3:0]  candidate_start;
   place_t [2:0][3:0]     candidate;
   logic [2:0][2:0][1:0]  committed_pick;
   logic [2:0][2:0][1:0]  head_pick;
@@ -169,8 +165,6 @@ module rxd_reader (
   logic [2:0]            hold_next;
   logic [7:0]            due_next;
   logic [7:0]            due_q;
-  logic [7:0]            later_next;
-  logic [7:0]            later_q;
 
   assign first_row[0] = 6'd0;
   assign first_row[1] = 6'd16;
@@ -232,11 +226,9 @@ module rxd_reader (
   // Give the allocator the committed heads, since speculative reads can still roll back
   assign head_row = rollback_row_q;
 
-  // Give the allocator the groups of the segments due and of the two after them, decoded from the lookahead into
-  // registers of their own
+  // Give the allocator the groups of the segments due, decoded from the lookahead into a register of their own
   always_comb begin
     due_next = '0;
-    later_next = '0;
     for (int q = 0; q < 3; q++) begin
       if (head_next[q].first_exists) begin
         due_next[{head_next[q].count[0], head_next[q].first_group}] = 1'b1;
@@ -244,17 +236,10 @@ module rxd_reader (
       if (head_next[q].second_exists) begin
         due_next[{~head_next[q].count[0], head_next[q].second_group}] = 1'b1;
       end
-      if (head_next[q].third_exists) begin
-        later_next[{head_next[q].count[0], head_next[q].third_group}] = 1'b1;
-      end
-      if (head_next[q].fourth_exists) begin
-        later_next[{~head_next[q].count[0], head_next[q].fourth_group}] = 1'b1;
-      end
     end
   end
 
   assign due_group = due_q;
-  assign later_group = later_q;
 
   // Place the two head segments
   for (genvar q = 0; q < 3; q++) begin : g_head
@@ -411,7 +396,7 @@ module rxd_reader (
           following_length[q] = following_length[q] | record_length_next[r];
         end
         if (row_in_queue(r, q) && row_after(following_row_q[q], q) == 6'(r)) begin
-          after_following_start[q] = after_following_start[q] | record_group[r][7:0];
+          after_following_start[q] = after_following_start[q] | record_group[r][3:0];
         end
       end
     end
@@ -423,7 +408,7 @@ module rxd_reader (
     logic [5:0]  rollback_following;
     logic [15:0] head_written;
     logic [15:0] following_written;
-    logic [7:0]  after_following_written;
+    logic [3:0]  after_following_written;
 
     assign following_next = row_after(following_row_q[q], q);
     assign rollback_following = row_after(rollback_row_q[q], q);
@@ -433,7 +418,7 @@ module rxd_reader (
                                              result_row, result_position);
     assign following_written = record_after_write(following_record[q], following_row_q[q], result_write,
                                                   result_group, result_row, result_position);
-    assign after_following_written = 8'(record_after_write({8'd0, after_following_start[q]}, following_next,
+    assign after_following_written = 4'(record_after_write({12'd0, after_following_start[q]}, following_next,
                                                            result_write, result_group, result_row, result_position));
 
     // Stay at the head
@@ -443,7 +428,7 @@ module rxd_reader (
     assign candidate_following[q][HEAD] = following_row_q[q];
     assign candidate_record[q][HEAD] = head_written;
     assign candidate_length[q][HEAD] = head_length[q];
-    assign candidate_start[q][HEAD] = following_written[7:0];
+    assign candidate_start[q][HEAD] = following_written[3:0];
 
     // Step over one segment
     assign candidate_row[q][AFTER_ONE] = first_in_row_q[q] ? head_row_q[q] : following_row_q[q];
@@ -452,7 +437,7 @@ module rxd_reader (
     assign candidate_following[q][AFTER_ONE] = first_in_row_q[q] ? following_row_q[q] : following_next;
     assign candidate_record[q][AFTER_ONE] = first_in_row_q[q] ? head_written : following_written;
     assign candidate_length[q][AFTER_ONE] = first_in_row_q[q] ? head_length[q] : following_length[q];
-    assign candidate_start[q][AFTER_ONE] = first_in_row_q[q] ? following_written[7:0] : after_following_written;
+    assign candidate_start[q][AFTER_ONE] = first_in_row_q[q] ? following_written[3:0] : after_following_written;
 
     // Step over two segments
     assign candidate_row[q][AFTER_TWO] = second_in_row_q[q] ? head_row_q[q] : following_row_q[q];
@@ -462,7 +447,7 @@ module rxd_reader (
     assign candidate_following[q][AFTER_TWO] = second_in_row_q[q] ? following_row_q[q] : following_next;
     assign candidate_record[q][AFTER_TWO] = second_in_row_q[q] ? head_written : following_written;
     assign candidate_length[q][AFTER_TWO] = second_in_row_q[q] ? head_length[q] : following_length[q];
-    assign candidate_start[q][AFTER_TWO] = second_in_row_q[q] ? following_written[7:0] : after_following_written;
+    assign candidate_start[q][AFTER_TWO] = second_in_row_q[q] ? following_written[3:0] : after_following_written;
 
     // Return to the committed head, without its records
     // Speculative reads follow all committed ones, so the committed head of a queue that rolls back has read every
@@ -479,10 +464,6 @@ module rxd_reader (
     // Locate the first two segments from each place, and count what is readable and committed beyond it
     for (genvar k = 0; k < 4; k++) begin : g_place
       logic [3:0] second_position;
-      logic [3:0] third_position;
-      logic [3:0] fourth_position;
-      logic [1:0] third_start;
-      logic [1:0] fourth_start;
       logic [7:0] readable_left;
       logic [7:0] committed_left;
       logic [7:0] step;
@@ -504,19 +485,6 @@ module rxd_reader (
                                             candidate[q][k].second_at_start ? candidate_start[q][k][1:0] :
                                             candidate_start[q][k][3:2];
 
-      // Locate the two segments after them for the allocator's order, within the row or among the first four of the
-      // following row
-      assign third_position = candidate_position[q][k] + 4'd2;
-      assign fourth_position = candidate_position[q][k] + 4'd3;
-      assign third_start = 2'(third_position - candidate_length[q][k]);
-      assign fourth_start = 2'(fourth_position - candidate_length[q][k]);
-      assign candidate[q][k].third_group = (third_position < candidate_length[q][k]) ?
-                                           candidate_record[q][k][2*third_position[2:0] +: 2] :
-                                           candidate_start[q][k][2*third_start +: 2];
-      assign candidate[q][k].fourth_group = (fourth_position < candidate_length[q][k]) ?
-                                            candidate_record[q][k][2*fourth_position[2:0] +: 2] :
-                                            candidate_start[q][k][2*fourth_start +: 2];
-
       // Compare the counts beyond the head with the step to this place, rather than subtract at every place
       assign step = (k == ROLLBACK) ? 8'd0 : 8'(k);
       assign readable_left = (k == ROLLBACK) ? readable_rollback[q] : readable_ahead[q];
@@ -525,7 +493,6 @@ module rxd_reader (
       assign candidate[q][k].second_exists = (readable_left != step) && (readable_left != step + 8'd1);
       assign candidate[q][k].third_exists = (readable_left != step) && (readable_left != step + 8'd1) &&
                                             (readable_left != step + 8'd2);
-      assign candidate[q][k].fourth_exists = candidate[q][k].third_exists && (readable_left != step + 8'd3);
       assign candidate[q][k].first_committed = committed_left != step;
       assign candidate[q][k].second_committed = (committed_left != step) && (committed_left != step + 8'd1);
       assign candidate[q][k].third_committed = (committed_left != step) && (committed_left != step + 8'd1) &&
@@ -631,7 +598,6 @@ module rxd_reader (
       accept_q <= 1'b0;
       round_robin_q <= 2'd0;
       due_q <= '0;
-      later_q <= '0;
     end else begin
       for (int q = 0; q < 3; q++) begin
         head_row_q[q] <= head_next[q].row;
@@ -665,7 +631,6 @@ module rxd_reader (
       end
       accept_q <= accept;
       due_q <= due_next;
-      later_q <= later_next;
       if (issue_any) begin
         round_robin_q <= (winner == 2'd2) ? 2'd0 : winner + 2'd1;
       end

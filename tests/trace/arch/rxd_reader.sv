@@ -34,9 +34,8 @@ module rxd_reader (
   output logic [1:0][1:0]   column_queue,
   output logic [1:0][7:0]   column_count,
 
-  // Groups of each queue's next two readable segments and of the two after them, for the allocator's order
-  output logic [7:0]        due_group,
-  output logic [7:0]        later_group
+  // Groups of each queue's next two readable segments, for the allocator's order
+  output logic [7:0]        due_group
 );
 
   // Output FIFO entries per port, and those besides the output register
@@ -69,12 +68,12 @@ module rxd_reader (
   logic [2:0][7:0]  readable_left;
   logic [2:0][7:0]  committed_left;
 
-  logic [2:0][3:0][5:0] segment_row;
-  logic [2:0][3:0][3:0] segment_position;
-  logic [2:0][3:0][1:0] segment_group;
-  logic [2:0][3:0]      segment_column;
-  logic [2:0][3:0]      segment_exists;
-  logic [2:0][3:0]      segment_speculative;
+  logic [2:0][1:0][5:0] segment_row;
+  logic [2:0][1:0][3:0] segment_position;
+  logic [2:0][1:0][1:0] segment_group;
+  logic [2:0][1:0]      segment_column;
+  logic [2:0][1:0]      segment_exists;
+  logic [2:0][1:0]      segment_speculative;
   logic [2:0][1:0]      segment_ready;
 
   logic [1:0]       committed_waiting;
@@ -139,12 +138,11 @@ module rxd_reader (
     end
   end
 
-  // Locate the head segment and the three after it
-  // A head may rest at the end of its row, and a segment past the row's length is in the next row. The third and
-  // fourth serve only the allocator's order.
+  // Locate the head segment and the one after it
+  // A head may rest at the end of its row, and a segment past the row's length is in the next row.
   always_comb begin
     for (int q = 0; q < 3; q++) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 2; s++) begin
         logic [4:0] place;
         place = 5'(position_now[q]) + 5'(s);
         if (place < 5'(length_q[row_now[q]])) begin
@@ -162,17 +160,13 @@ module rxd_reader (
     end
   end
 
-  // Give the allocator the groups of the segments that the heads can read, the next two and the two after them
+  // Give the allocator the groups of the segments that the heads can read
   always_comb begin
     due_group = 8'd0;
-    later_group = 8'd0;
     for (int q = 0; q < 3; q++) begin
-      for (int s = 0; s < 4; s++) begin
-        if (segment_exists[q][s] && s < 2) begin
+      for (int s = 0; s < 2; s++) begin
+        if (segment_exists[q][s]) begin
           due_group[{segment_column[q][s], segment_group[q][s]}] = 1'b1;
-        end
-        if (segment_exists[q][s] && s >= 2) begin
-          later_group[{segment_column[q][s], segment_group[q][s]}] = 1'b1;
         end
       end
     end
