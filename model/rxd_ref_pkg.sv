@@ -1135,7 +1135,7 @@ package rxd_ref_pkg;
       beat_groups = 8'h00;
       allocate_beat(a, qa, qb, 2 * b);
 
-      // groups written by this beat, which the next cycle's beat avoids
+      // keep this beat's groups for the next beat's picks
       if (flit_write) begin
         recent_cycle = a;
         recent_groups = beat_groups;
@@ -1193,7 +1193,9 @@ package rxd_ref_pkg;
       return ~used[4*column +: 4];
     endfunction
 
-    // lowest free group, passing over the groups written by the beat of the cycle before while another is free
+    // Pick a group of the column for the model's own bookkeeping
+    // The RTL's order also follows the reader's heads, which the ports do not show, so the groups that the model picks
+    // can differ from the RTL's. Only the number of free groups in a column decides a row, a short close or an overflow.
     function int prefer(logic [3:0] free, int column);
       logic [3:0] fresh;
       fresh = free & ~beat_recent[4*column +: 4];
@@ -1268,17 +1270,18 @@ package rxd_ref_pkg;
         return;
       end
       group_b = lowest4(free_b);
-      if ((free_a & ~(4'b1 << group_b)) != 0) begin
+      if (popcount4(free_a) >= 2) begin
         place(qa, col_a, prefer(free_a & ~(4'b1 << group_b), col_a), s);
         place(qb, col_b, group_b, s + 1);
         return;
       end
 
-      // both rows have only group g free: B closes short
-      place(qa, col_a, group_b, s);
+      // B closes short when both rows have a single free group, whichever groups they are
+      group_a = lowest4(free_a);
+      place(qa, col_a, group_a, s);
       if (!open_next(qb)) return;
       free_b = free_groups(qb, col_b);
-      free_b[group_b] = 1'b0;
+      free_b[group_a] = 1'b0;
       place(qb, col_b, prefer(free_b, col_b), s + 1);
     endfunction
 

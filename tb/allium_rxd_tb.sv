@@ -402,6 +402,20 @@ module allium_rxd_tb;
     return text;
   endfunction
 
+  // A back-to-back pair that puts 6 and 5 segments on one port, the most that the queue counts allow
+  function automatic void heavy_pair(output string first, output string second, output int port);
+    int parity [3];
+    int share;
+    for (int q = 0; q < 3; q++) parity[q] = partner.credits_spent[q] % 2;
+    port = parity[0] + parity[1] + parity[2] >= 2 ? 1 : 0;
+    first = port_heavy_classes(parity, port);
+    share = port_share(parity, first, port);
+    for (int q = 0; q < 3; q++) parity[q] = (parity[q] + class_total(first, q)) % 2;
+    second = port_heavy_classes(parity, port);
+    share += port_share(parity, second, port);
+    if (share != 11) bench_error($sformatf("pair %s %s puts %0d segments on port %0d", first, second, share, port));
+  endfunction
+
   task automatic send(string classes);
     partner.directed.push_back(flit_of(classes));
   endtask
@@ -583,19 +597,10 @@ module allium_rxd_tb;
     // back-to-back pairs that put 6 and 5 segments on one port, which is the most that the queue counts allow
     $display("cycle %0d: %0d back-to-back pairs with 11 of 20 segments on one port", cycle, PAIRS);
     for (int i = 0; i < PAIRS; i++) begin
-      int parity [3];
       int port;
-      int share;
       string first;
       string second;
-      for (int q = 0; q < 3; q++) parity[q] = partner.credits_spent[q] % 2;
-      port = parity[0] + parity[1] + parity[2] >= 2 ? 1 : 0;
-      first = port_heavy_classes(parity, port);
-      share = port_share(parity, first, port);
-      for (int q = 0; q < 3; q++) parity[q] = (parity[q] + class_total(first, q)) % 2;
-      second = port_heavy_classes(parity, port);
-      share += port_share(parity, second, port);
-      if (share != 11) bench_error($sformatf("pair %s %s puts %0d segments on port %0d", first, second, share, port));
+      heavy_pair(first, second, port);
       if ($test$plusargs("trace")) $display("cycle %0d: pair %s %s, 11 segments on port %0d", cycle, first, second, port);
       partner.gap = 0;
       send(first);
@@ -604,7 +609,7 @@ module allium_rxd_tb;
       partner.gap = 40;
       wait_cycles(40);
     end
-    wait_drained(2000);
+    counted_pair();
     $display("FIGURE ack_latency_cycles %0d", refmodel.ack_latency_max);
     $display("FIGURE segment_latency_cycles %0d", refmodel.segment_latency_max);
     $display("largest segment latency: %s", refmodel.segment_latency_where);
@@ -1087,6 +1092,7 @@ module allium_rxd_tb;
   task automatic run_overflow();
     rxd_flit f;
     string beats;
+    int overflows;
     wait_reset_done();
 
     // a request row opened right after its full predecessor was read, from reset
@@ -1205,6 +1211,44 @@ module allium_rxd_tb;
     core.hold[0] = 0;
     core.hold[1] = 0;
     wait_drained(5000);
+
+    // The last request row before the head row closes short at a beat (S, R) whose rows have single free groups in
+    // column 0. With the groups of the cycle before passed over, lowest first, those groups differ, so a row that
+    // closed only on the same group would have kept the request and accepted the flit. The row closes whichever
+    // groups are left, and the flit overflows.
+    $display("cycle %0d: request row closed short on different groups before the head row", cycle);
+    core_reset(4);
+    wait_reset_done();
+    partner.rate_num = 1;
+    partner.rate_den = 1;
+    partner.min_interval = 0;
+    partner.gap = 0;
+
+    // close request row 0 with seven and deliver requests 0 to 13
+    send("RRRRRRR-SS");
+    send("SSSSS-SRRR");
+    send("RRRR------");
+    wait_drained(1000);
+
+    // hold both ports while requests 14 to 23 fill the output FIFOs, so that the head sits in row 3 (requests 23 to 30)
+    core.hold[0] = 1;
+    core.hold[1] = 1;
+    partner.obey_credits = 0;
+    partner.ack_timeout = 150;
+    overflows = refmodel.total[REG_OVERFLOWS];
+    repeat (13) send("RRRRRRRRRR");
+    send("SS-S-SRRRR");
+    send("RRSSSR----");
+    wait_partner_idle(500);
+    wait_cycles(60);
+    if (refmodel.total[REG_OVERFLOWS] == overflows) begin
+      bench_error("the request row closed short before the head row did not overflow");
+    end
+    core.hold[0] = 0;
+    core.hold[1] = 0;
+    wait_drained(5000);
+    partner.ack_timeout = 2500;
+    partner.obey_credits = 1;
   endtask
 
   task automatic run_registers();
@@ -1798,6 +1842,160 @@ module allium_rxd_tb;
     partner.skew = '{0, 0, 0, 0};
   endtask
 
+  // Three isolated flits leave the queue counts at 5 requests, 9 responses and 13 write data. The pair after them meets
+  // the bound only when the allocator passes over the groups due at the reader, and takes 13 cycles without it.
+  localparam string COUNT_FLITS [3] = '{"WWWRS-WRWS", "WRSWSRSW-S", "WSS-RSWWWW"};
+  localparam string COUNT_PAIR [2] = '{"WSSSSSSSSR", "SWSRRRRWWR"};
+
+  task automatic counted_pair();
+    int counts [3];
+    int largest;
+    int segments;
+    string where;
+    wait_drained(2000);
+    core_reset(4);
+    wait_reset_done();
+
+    // check the counts that the case relies on
+    for (int q = 0; q < 3; q++) begin
+      counts[q] = 0;
+      foreach (COUNT_FLITS[i]) counts[q] += class_total(COUNT_FLITS[i], q);
+    end
+    if (counts[0] != 5 || counts[1] != 9 || counts[2] != 13) begin
+      bench_error($sformatf("counted pair: queue counts %0d %0d %0d, 5 9 13 planned", counts[0], counts[1], counts[2]));
+    end
+
+    // send the isolated flits, then the pair back to back
+    case_start("pair after queue counts 5, 9 and 13", 1);
+    partner.gap = 60;
+    foreach (COUNT_FLITS[i]) send(COUNT_FLITS[i]);
+    wait_partner_idle(400);
+    partner.gap = 0;
+    send(COUNT_PAIR[0]);
+    send(COUNT_PAIR[1]);
+    wait_partner_idle(200);
+    partner.gap = 40;
+    case_end();
+    if (partner.watched.size() != 5) begin
+      bench_error($sformatf("counted pair: %0d flits sent, 5 planned", partner.watched.size()));
+      return;
+    end
+    for (int i = 1; i < 5; i++) begin
+      int idle;
+      idle = partner.watched[i].beat_cycle[0] - partner.watched[i - 1].beat_cycle[4] - 1;
+      if (idle != (i == 4 ? 0 : 60)) bench_error($sformatf("counted pair: %0d idle cycles before seq %0d", idle, i));
+    end
+
+    // report the pair's own figure
+    largest = watched_latency(3, where, segments);
+    $display("case %s: largest segment latency of seq 3 and 4 is %0d cycles, %s", case_name, largest, where);
+    if (largest > SEGMENT_LATENCY_LIMIT) begin
+      bench_error($sformatf("counted pair: segment latency %0d above %0d", largest, SEGMENT_LATENCY_LIMIT));
+    end
+  endtask
+
+  // Largest latency of the segments of the watched flits from seq first on, in cycles from each flit's last beat
+  function automatic int watched_latency(int first, output string where, output int segments);
+    int largest;
+    largest = -1;
+    segments = 0;
+    where = "no segment seen";
+    foreach (partner.watched[i]) begin
+      rxd_transmission t;
+      t = partner.watched[i];
+      if (t.seq < first) continue;
+      foreach (watch_cycle[k]) begin
+        if (int'(watch_tag[k][12:4]) != (t.seq & 511)) continue;
+        segments++;
+        if (watch_cycle[k] - t.beat_cycle[4] > largest) begin
+          largest = watch_cycle[k] - t.beat_cycle[4];
+          where = $sformatf("%s index %0d on seg%0d", tag_text(watch_tag[k]), int'(watch_tag[k][3:0]), watch_port[k]);
+        end
+      end
+    end
+    return largest;
+  endfunction
+
+  // Back-to-back pairs after random isolated flits, outside CI
+  // A pair above the latency bound is listed and counted in the histogram, but it is not a bench error, because
+  // make latency-pairs judges the histograms of all its seeds.
+  localparam string ISOLATED_LETTERS = "RSW-";
+
+  function automatic string random_classes();
+    string text;
+    text = "";
+    for (int s = 0; s < 10; s++) text = {text, string'(ISOLATED_LETTERS[$urandom_range(3, 0)])};
+    return text;
+  endfunction
+
+  task automatic run_pairs();
+    int pairs;
+    int histogram [int];
+    int late;
+    int worst;
+    if (!$value$plusargs("pairs=%d", pairs)) pairs = 1000;
+    progress_every = 0;
+    late = 0;
+    worst = 0;
+    partner.gap = 40;
+    wait_reset_done();
+    $display("cycle %0d: %0d back-to-back pairs with 11 of 20 segments on one port, each after 0 to 3 isolated flits", cycle,
+             pairs);
+    for (int i = 0; i < pairs; i++) begin
+      int port;
+      int latency;
+      int segments;
+      string first;
+      string second;
+      string where;
+
+      // send isolated flits of random classes
+      repeat ($urandom_range(3, 0)) begin
+        send(random_classes());
+        wait_partner_idle(200);
+        wait_cycles(40);
+      end
+
+      // send the pair and watch its segments leave
+      heavy_pair(first, second, port);
+      watch_cycle.delete();
+      watch_port.delete();
+      watch_tag.delete();
+      partner.watched.delete();
+      partner.watching = 1;
+      watching = 1;
+      partner.gap = 0;
+      send(first);
+      send(second);
+      wait_partner_idle(200);
+      partner.gap = 40;
+      wait_cycles(40);
+      watching = 0;
+      partner.watching = 0;
+
+      // check the pair's spacing and segments, then count its latency
+      if (partner.watched.size() != 2 || partner.watched[1].beat_cycle[0] != partner.watched[0].beat_cycle[4] + 1) begin
+        bench_error($sformatf("pair %0d (%s %s) was not sent back to back", i, first, second));
+        continue;
+      end
+      latency = watched_latency(partner.watched[0].seq, where, segments);
+      if (segments != 20) bench_error($sformatf("pair %0d (%s %s): %0d of 20 segments left", i, first, second, segments));
+      if (histogram.exists(latency)) histogram[latency]++;
+      else histogram[latency] = 1;
+      if (latency > worst) worst = latency;
+      if (latency > SEGMENT_LATENCY_LIMIT) begin
+        late++;
+        $display("LATE pair %0d %s %s: %0d cycles, %s, port %0d heavy", i, first, second, latency, where, port);
+      end
+      if ((i + 1) % 1000 == 0) $display("cycle %0d: %0d pairs, worst %0d cycles, %0d above %0d", cycle, i + 1, worst, late,
+                                         SEGMENT_LATENCY_LIMIT);
+    end
+
+    // print the histogram
+    foreach (histogram[cycles]) $display("HISTOGRAM pair_latency_cycles %0d %0d", cycles, histogram[cycles]);
+    $display("pairs: %0d pairs, worst %0d cycles, %0d above %0d", pairs, worst, late, SEGMENT_LATENCY_LIMIT);
+  endtask
+
   // Main
   initial begin
     stopped = 0;
@@ -1829,6 +2027,13 @@ module allium_rxd_tb;
     partner = new();
     core = new();
     cycle_limit = test_name == "long_holdoff" ? 300000 : 40000;
+
+    // allow 250 cycles for each pair of the pairs run
+    if (test_name == "pairs") begin
+      int pairs;
+      if (!$value$plusargs("pairs=%d", pairs)) pairs = 1000;
+      cycle_limit = 40000 + 250 * pairs;
+    end
 
     // reset at time 0, or random inputs first
     if (test_name == "resets") begin
@@ -1868,6 +2073,7 @@ module allium_rxd_tb;
       "registers": run_registers();
       "resets": run_resets();
       "long_holdoff": run_long_holdoff();
+      "pairs": run_pairs();
       default: bench_error({"unknown test ", test_name});
     endcase
     finish_run();

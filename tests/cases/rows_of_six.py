@@ -4,6 +4,8 @@
 # Beats are (A, B) class pairs. Seven requests and seven responses fill their rows up to one free
 # group in column 1, and the beat (S, R) then closes request row 0 short with seven. Each later cycle
 # of five requests, seven responses and one (S, R) closes the next request row with six.
+# B's row closes short whenever both rows have a single free group in the column, whichever groups
+# the allocator's order left, so the sequence depends on the segment counts alone.
 first = [("R", "R"), ("R", "R"), ("R", "R"), ("R", "-"),
          ("S", "S"), ("S", "S"), ("S", "S"), ("S", "-"), ("S", "R")]
 cycle = [("R", "R"), ("R", "R"), ("R", "-"),
