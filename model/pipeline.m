@@ -275,16 +275,16 @@ begin
       Take(x, a, LowestFree(x.tails[a], column_a, -1), x.a);
     elsif FreeCount(x.tails[b], column_a) = 1 then
       only_b := LowestFree(x.tails[b], column_a, -1);
-      group_a := LowestFree(x.tails[a], column_a, only_b);
-      if group_a >= 0 then
-        Take(x, a, group_a, x.a);
+      if FreeCount(x.tails[a], column_a) >= 2 then
+        Take(x, a, LowestFree(x.tails[a], column_a, only_b), x.a);
         Take(x, b, only_b, x.b);
       else
-        -- Close B's row short when both rows have only the same group free.
-        Take(x, a, only_b, x.a);
+        -- Close B's row short when both rows have a single free group, whichever it is.
+        group_a := LowestFree(x.tails[a], column_a, -1);
+        Take(x, a, group_a, x.a);
         OpenNext(x, b);
         if !x.overflow then
-          Take(x, b, LowestFree(x.tails[b], column_a, only_b), x.b);
+          Take(x, b, LowestFree(x.tails[b], column_a, group_a), x.b);
         end;
       end;
     else
