@@ -39,11 +39,12 @@ from the bench runs of ``runs/revb_eco.rst`` on the patched RTL.
        a segment is written, and the reader takes its blocked groups from
        the allocation-result registers, so it never meets an undecided write
        set
-     - ``latency``, run and passed at 11 cycles after the reader's rank and
-       the allocator's group order (commit 689dd0b), and 11 on seeds 1 to 20
-       (``make latency-seeds``). Over seeds 1 to 200, three seeds take 12
-       cycles on one pair, which is open (``signoff/pending``).
-       ``back_to_back``, run and passed
+     - ``latency``, run and passed at 10 cycles with the reader's rank and
+       the allocator's group order with the reader's due groups (commit
+       d720f7b), and at most 11 on seeds 1 to 20 (``make latency-seeds``).
+       Over seeds 1 to 200, three seeds take 12 cycles on one pair, and
+       ``make latency-pairs`` finds 4 of 96,000 pairs at 12, which is open
+       (``signoff/pending``). ``back_to_back``, run and passed
    * - R3
      - A flit of ten write-data segments. A queue kept in order across ports
        offers one segment per cycle, because valid cannot wait for the

@@ -13,10 +13,14 @@ The figures below come from the base revision's layout of run
 ``route-rb13`` (``runs/route_rb13.rst``, RTL of commit 5fce652, the stages
 of run ``route-rb12`` to the detailed route, then the clock trim of commit
 8259afc) unless a row names another run. That layout is not signed off (see
-the README), and revision B has no layout of the current RTL.
-The earlier layouts of both revisions (``route-rb11`` and ``revb-rb11``)
-carry the RTL before 5fce652, whose output FIFOs can overflow, so do not
-integrate them. Take the final figures from the views of the revision that
+the README), and neither revision has a layout of the current RTL (commit
+d720f7b), which changes the allocator's group order; the base is being laid
+out again as run ``route-rb14``. The RTL of ``route-rb13`` lets one
+back-to-back pair's segments leave 13 cycles after its last beat, and the
+earlier layouts of both revisions (``route-rb11`` and ``revb-rb11``) carry
+the RTL before 5fce652, whose output FIFOs can overflow, so do not
+integrate any of them. The ports, pin order, constraints and outline stay
+as they are. Take the final figures from the views of the revision that
 you integrate.
 
 Hand-off views
@@ -514,10 +518,11 @@ change and may move at most 1% of the placed instances.
      - ``signoff/allium_rxd.toml``
      - ``signoff/allium_rxd_revb.toml``
    * - Signed off
-     - Not yet (run ``route-rb13``, RTL of 5fce652)
-     - Not yet (no layout on ``route-rb13``)
+     - Not yet (run ``route-rb13``, RTL of 5fce652; ``route-rb14`` of the
+       current RTL in progress)
+     - Not yet (no layout on ``route-rb13`` or ``route-rb14``)
    * - Views written
-     - Run ``route-rb13`` (``runs/route_rb13.rst``)
+     - Run ``route-rb13`` (``runs/route_rb13.rst``), not of the current RTL
      - None of the current RTL
    * - ``clk`` tree path in the timing model, min to max, rising
      - 214.1 to 314.6 ps at SS, 166.3 to 267.9 at TT, 140.4 to 243.3 at FF

@@ -38,8 +38,8 @@ speculative reads per port (section "Reader and output FIFOs", commit
 5fce652) answers the output FIFO overflow of a flit whose last beat comes
 late, which the ``alignment`` run's idle-beat cases fail without it, and
 changes only ``rxd_reader``. The third change gives the allocator's order
-the groups of the segments due at the reader (``due_group`` and
-``later_group``) and makes the short close follow the free counts alone
+the groups of the segments due at the reader (``due_group``) and makes the
+short close follow the free counts alone
 (sections "Allocator" and "Reader and output FIFOs"). It answers a
 back-to-back pair whose segments left 13 cycles after its last beat, and
 changes ``rxd_alloc_candidate``, ``rxd_bank_alloc``, ``rxd_reader`` and the
@@ -433,18 +433,17 @@ count. A segment's due column is its queue's ``k mod 2``, and its free set is
 the unused groups of its queue's open row in that column. A and B are
 allocated together, A first.
 
-A free set is taken in a fixed order of four tiers, each lowest first.
+A free set is taken in a fixed order of three tiers, each lowest first.
 Fresh groups come first, then the groups that the allocator took in the cycle
-before, then the later groups, and the due groups come last. The groups
-taken in the cycle before are those of the written beat one cycle earlier,
-from the allocation-result register ``result_group_write_q``, and none when
-that beat was absent or suppressed. The due groups are those of each queue's
-next two readable segments, and the later groups those of the two readable
-segments after them, as the reader's registers show them in the allocation
-cycle (``due_group`` and ``later_group``, section "Reader and output
-FIFOs"). A group in more than one tier counts in the last of them. A
-segment's first free group is the first of its free set in this order. A row
-that opens has every group free and takes the same order.
+before, and the due groups come last. The groups taken in the cycle before
+are those of the written beat one cycle earlier, from the allocation-result
+register ``result_group_write_q``, and none when that beat was absent or
+suppressed. The due groups are those of each queue's next two readable
+segments as the reader's register shows them in the allocation cycle
+(``due_group``, section "Reader and output FIFOs"). A due group that was
+also taken in the cycle before counts as due. A segment's first free group
+is the first of its free set in this order, and its second free group the
+next. A row that opens has every group free and takes the same order.
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +507,14 @@ after it in the other column. With the lowest free group first, every queue
 would fill its rows in the same order, and segments of different queues at
 the same place in their rows would share a group. Taking the groups due at
 the reader last keeps the next two segments of every queue clear of writes
-wherever the free set has another group. The allocator cannot know which
-queues read in the allocation cycle, and a queue that reads there has its
-next segments due in the read cycle, so the groups of the two segments after
-the next two come before the due ones. Taking the groups written in the
+wherever the free set has another group. Taking the groups written in the
 cycle before after the fresh ones keeps a head that such a write held from
 being held again. The order cannot choose where a row has a single free
-group left in the column. Section "Sizes and margins" gives what is left.
+group left in the column, and it does not see a segment that becomes due in
+the read cycle itself. The due groups show the heads before the allocation
+cycle's reads, and a queue that reads in that cycle moves on to segments
+whose groups the allocator does not see. Section "Sizes and margins" gives
+what is left.
 
 Reader and output FIFOs
 -----------------------
@@ -582,14 +582,12 @@ cycle.
        that it continues in the next row. A read finds its segment's row from
        the row length at the time of the read
 
-The reader gives the allocator two masks of one bit per bank group.
-``due_group`` is set for the group of each queue's first and second readable
-segment from the head, and ``later_group`` for those of its third and
-fourth. Both are decoded from the lookahead of the next cycle into registers
-of their own, so that in each cycle they show the heads as they stand before
-that cycle's reads, and the allocator's order sees only registers (section
-"Allocator"). The lookahead finds the third and fourth segments within the
-head's row or among the first four of the row after it.
+The reader gives the allocator ``due_group``, one bit per bank group, set
+for the group of each queue's first and second readable segment from the
+head. It is decoded from the lookahead of the next cycle into a register of
+its own, so that in each cycle it shows the heads as they stand before that
+cycle's reads, and the allocator's order sees only registers (section
+"Allocator").
 
 The rank is formed from registers only. Each queue's count of committed and
 readable segments from the head on is registered with the head's lookahead as
@@ -839,13 +837,14 @@ When a second flit follows back to back, its reads start only once the first
 flit's decision is registered, and both flits share each port's five
 entries. On back-to-back pairs chosen to put the most segments on one port, the
 reader's queue ranking (see "Reader and output FIFOs") and the allocator's
-group order (see "Allocator") bring the latency run to 11 cycles, and so do
-seeds 1 to 20 of that run (``make latency-seeds``). Over seeds 1 to 200, three
-seeds (90, 105 and 140) each have one pair that takes 12 cycles. In seeds 90
-and 105 the loaded column loses two single cycles to writes in two different
-groups. In seed 140 the order passes over the group written in the cycle
-before and takes the group of the column's waiting head, and the next beat's
-only free group in that column is the same group. This miss is open.
+group order (see "Allocator") bring the latency run to 10 cycles and seeds 1
+to 20 of that run to 11 (``make latency-seeds``). Three of seeds 1 to 200
+(42, 165 and 172) each have one pair that takes 12 cycles, and so do 4 of the
+96,000 random pairs of ``make latency-pairs``, with none above 12. A loaded
+column then loses two single cycles to writes, either in a row whose last
+free group in the column is a due group or on a segment that became due in
+the read cycle, which the allocator's order does not see. This miss is
+open.
 
 Clocks, resets and modes
 ------------------------
@@ -1947,9 +1946,11 @@ the ports. ``tb/README.rst`` describes each run in detail.
    * - ``latency``
      - Isolated flits and back-to-back pairs with both ports ready, among
        them a flit of ten segments of one queue, six segments on one port,
-       and 200 random pairs that put 6 and 5 segments on one port. Prints
-       ``ack_latency_cycles`` and ``segment_latency_cycles``, the largest
-       over its flits
+       200 random pairs that put 6 and 5 segments on one port, and, after a
+       core reset, three isolated flits and the pair ``WSSSSSSSSR``
+       ``SWSRRRRWWR`` whose writes fall on the groups of the first flit's
+       unread segments. Prints ``ack_latency_cycles`` and
+       ``segment_latency_cycles``, the largest over its flits
    * - ``back_to_back``
      - The allocation case of review row R4, flits every five cycles with
        rejections between accepts, and rejected flits followed at once by
@@ -1980,7 +1981,9 @@ the ports. ``tb/README.rst`` describes each run in detail.
    * - ``overflow``
      - Rows of six at full credit use, corrupted flits on the full buffer,
        a back-to-back copy of a configuration flit, a partner that ignores
-       its credits, and the reader head cases of the pipeline model
+       its credits, the reader head cases of the pipeline model, and a row
+       closed short on two different single free groups just before the
+       head row
    * - ``registers``
      - Every register and access, errors, clear against increment,
        increments 1 to 3 cycles after a clear, reads in the cycle of an
@@ -2013,23 +2016,23 @@ and mutant checks on the base revision's RTL.
      - 5 cycles
      - At most 8
    * - ``latency``, segments
-     - 11 cycles, and 11 on each of seeds 1 to 20 (``make latency-seeds``).
-       Over seeds 1 to 200, 12 cycles on one pair in each of 3 seeds
+     - 10 cycles, and at most 11 on seeds 1 to 20 (``make latency-seeds``).
+       Over seeds 1 to 200, 12 cycles on one pair in each of 3 seeds, and
+       12 on 4 of 96,000 pairs of ``make latency-pairs``
      - At most 11
    * - Every other run
      - Passes
      -
    * - Coverage
-     - 100% of lines, 99.25% of branches
+     - 100% of lines, 99.50% of branches
      - At least 90%
    * - Mutants killed
      - 30 of 30, and 20 of 20
      - At least 26 of 30, and 14 of 20
 
 Coverage and mutants are from ``signoff run --only
-lock,design,bench,coverage,mutants`` on commit 13c6b52, with the
-allocator's group order of 689dd0b. The mutant set is drawn from the RTL, so
-it changed with the allocator. On the RTL of cf7e97c three mutants survived
+lock,design,bench,coverage,mutants`` on commit e53af14, with the RTL of
+d720f7b. The mutant set is drawn from the RTL, so it changes with it. On the RTL of cf7e97c three mutants survived
 (run record "Bench runs for the surviving mutants"). The ``ports`` run now
 catches the one that keeps the reader's round-robin pointer at queue 0, so
 that queues of equal rank no longer lead in turn. The ``long_holdoff`` run
@@ -2077,6 +2080,9 @@ Each has been seen to fail on a deliberately bad input.
        (``check-pin-table-fault`` swaps two pins in a copy of the document)
    * - ``make latency-seeds``
      - Segment latency over seeds 1 to 20 of the latency run
+   * - ``make latency-pairs``
+     - Segment latency of random back-to-back pairs over 12 seeds of the
+       ``pairs`` run, every pair above 11 cycles listed (outside CI)
    * - ``make prove-mutants``
      - A SymbiYosys proof that the mutant of the allocator's restart
        candidate changes no output (``prove-mutants-fault`` inverts another

@@ -401,3 +401,101 @@ the group of the column's waiting head, and the next beat's only free group
 in that column is that group again. The allocator does not see where the
 reader's heads wait, and its loop has no room left for it. The pipeline
 model does not cover the order.
+
+Due groups in the allocator's order
+-----------------------------------
+
+From a core reset, with both ports ready, flits ``WWWRS-WRWS``,
+``WRSWSRSW-S`` and ``WSS-RSWWWW`` each alone leave the queue counts at 5
+requests, 9 responses and 13 write data. Flits ``WSSSSSSSSR`` (sequence 3)
+and ``SWSRRRRWWR`` (sequence 4) then arrive back to back. On the RTL of
+c26e267 flit 4's request 10 left 13 cycles after its last beat. The latency
+run now ends with this case (commit e53af14)::
+
+    c26e267  largest segment latency of seq 3 and 4 is 13 cycles, R10(4) index 9 on seg0
+    c26e267  FIGURE segment_latency_cycles 13, BENCH FAIL
+    d720f7b  FIGURE segment_latency_cycles 10, BENCH PASS
+
+A scratch copy of the bench that prints the reader's reads and the groups
+written in every cycle shows the cause. Counting from flit 3's first beat,
+flit 4's writes fell on the group of queue 1's next unread segment of
+flit 3 in cycles 7 to 12, once or twice in a row for each, and each blocked
+segment also held the next one through the queue's read order. Column 0
+read in one of those six cycles (response 14 in cycle 10) and then read
+seven segments for ``seg0`` one per cycle in cycles 13 to 19, so request 10
+left in cycle 22. The allocator's order passed over only the groups written
+in the cycle before, and it could not see where the reader's heads
+waited.
+
+The reader now decodes from its lookahead the groups of each queue's next
+two readable segments into a register (``due_group``). The allocator takes
+each column's free groups in three tiers, fresh, written in the cycle
+before, due, and forms that order from registers alone, so the free sets
+only pick the first and second group along it. The groups left in a row
+then depend on the reader's heads, so B's row closes short whenever both
+rows of a shared column have a single free group, not only when it is the
+same group. Rows, short closes and overflows follow the free counts, and
+the bench's model follows that rule (a new ``overflow`` case tells the two
+rules apart). Commits 09caad7 and d720f7b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - c26e267
+     - d720f7b
+   * - The case above
+     - 13 cycles
+     - 10 cycles
+   * - Latency run, seed 1
+     - 11 cycles
+     - 10 cycles
+   * - ``make latency-seeds``, seeds 1 to 200
+     - 12 on seeds 90, 105, 140
+     - 12 on seeds 42, 165, 172; 161 at 11, 36 at 10
+   * - ``make latency-pairs``, 96,000 pairs
+     - 14 at 12, 6,482 at 11, 89,504 at 10
+     - 4 at 12, 856 at 11, 95,140 at 10
+   * - ``workload``
+     - 1,562
+     - 1,562
+   * - Setup at SS after placement, whole flow
+     - +0.1 ps (``route-rb13``)
+     - +1.4 ps (``route-rb14``)
+   * - Setup at SS after the clock-tree stage
+     - -1.4 ps
+     - -2.4 ps
+
+``signoff run signoff/allium_rxd.toml --only
+lock,design,bench,coverage,mutants`` on e53af14 passes: bench 16 of 16
+items, coverage 100% of lines and 99.50% of branches, mutants 30 of 30 and
+20 of 20. ``make trace`` matches 12 of 12 runs, and ``make trace-fault`` is
+caught (``MISMATCH at sample 11161`` of ``latency``). ``make model`` passes
+with the count-based short close (pipeline 643,677 states).
+
+Tried and not kept
+------------------
+
+The options were first compared in a scratch copy of the bench with a
+sweep run like ``pairs`` (0 to 3 random isolated flits before each pair,
+5,000 pairs per seed, seeds 1001 to 1120, 600,000 port-heavy pairs), which
+is not part of the project. It counted 184 pairs at 12 and one at 13 on
+c26e267, and 93 at 12 and none above on d720f7b.
+
+* The groups of each queue's third and fourth segments as a fourth tier
+  (``later_group``, commit 09caad7): 53 at 12 in the scratch sweep, 2 of
+  96,000 in ``make latency-pairs`` and two of seeds 1 to 200 (25, 84). The
+  reader found them through its issue-selected lookahead, and at placement
+  the read issue path from ``u_read_xbar.accept_q`` to group 7's
+  ``select_q`` fell from +30.8 ps (``route-rb13``) to -96.1 ps; the
+  clock-tree stage ended at -104.5 ps. Removed at d720f7b.
+* Due groups from the reader's next heads, exact for the read cycle that a
+  write blocks: 4 pairs at 12 per 60,000 in the scratch sweep, but -470 ps
+  on the allocator's paths in the unplaced netlist of synthesis.
+* The same order without the tier of groups written in the cycle before:
+  153 at 12 and 3 at 13 in the scratch sweep.
+
+What is left is the case where a row's last free group in the column is a
+due group, and the segment that becomes due in the read cycle itself; both
+are in pending row ``latency_seeds``.
