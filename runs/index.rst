@@ -393,6 +393,17 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 71 and 61 in all (global routes of both rounds)
      - 0 after each round (router); 0 (sign-off routing, LVS and deck)
      - 19,458.0
+   * - ``route-rb14``
+     - d720f7b
+     - in progress: every stage from an empty build folder for the RTL with
+       the allocator's due groups, through the first global route and
+       its repair so far (``runs/route_rb14.rst``)
+     - -63.1 (global route)
+     - -
+     - +5.9 (global route)
+     - 0
+     - -
+     - -
    * - ``util-wire`` (trial)
      - 215f63f and an uncommitted change
      - repeaters no larger than BUFx6f in every repair, through the
@@ -434,7 +445,7 @@ Records
 * ``place_first.rst``: the first placement, and the reader that failed 1 GHz
 * ``place_1b73284.rst``: the placed design of commit 1b73284
 * ``groute_1b73284.rst``: the global route that did not converge
-* ``bench_latency.rst``: the segment latency on back-to-back pairs, the reader's rank and the allocator's group order
+* ``bench_latency.rst``: the segment latency on back-to-back pairs, the reader's rank, the allocator's group order and its due groups
 * ``bench_mutants.rst``: bench runs and a proof for the three surviving mutants
 * ``groute_channels34.rst``: the global route without overflow, and the floorplan changes that it took
 * ``cts_stock.rst``: the clock tree from the stock builder, which misses insertion and skew
@@ -453,6 +464,7 @@ Records
 * ``revb_eco.rst``: the revision B ECO on the routed base, proved equivalent; its detailed route, a router session an attempt, and its sign-off on the base of ``route-rb11`` (run ``revb-rb11``)
 * ``route_rb12.rst``: the base layout of the RTL with four speculative reads per port, its clock tree on the extraction and its sign-off run
 * ``route_rb13.rst``: the clock trim and slew split on ``route-rb12``'s routed database, in two ECO rounds, and its sign-off run
+* ``route_rb14.rst``: the base layout of the RTL with the allocator's due groups, in progress
 * ``route_repair.rst``: the global route of the designed tree and the second repair on a whole new route
 * ``route_rb2.rst``: the detailed route of the designed tree and the sign-off command's layout checks on it
 * ``rebuild3.rst``: the rebuild with the halfway trunk and the timer held north, through the second repair at global route

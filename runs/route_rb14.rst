@@ -1,0 +1,67 @@
+Base layout of the RTL with the allocator's due groups
+======================================================
+
+Run ``route-rb14``: ``make gds`` from an empty build folder on commit
+d720f7b, the RTL that gives the allocator's order the reader's due groups
+(``runs/bench_latency.rst``), with the flow of ``route-rb13`` (clock trim
+rounds and hold stage included). The run is in progress; this record gives
+the stages that have finished.
+
+.. image:: images/route_rb14_place.png
+   :width: 300
+   :alt: Placed layout of run route-rb14 (placement density)
+
+Stages so far
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Stage
+     - Time
+     - ``route-rb14``
+     - ``route-rb12`` (same flow, RTL of 5fce652)
+   * - Synthesis
+     - 53 s
+     - -
+     - -
+   * - Placement and repair (``resize``, ``place``)
+     - 593 s
+     - 105,350 cells, 53.81%, setup +1.4 ps at SS, hold -2.1 ps at FF
+     - 104,761 cells, 53.78%, setup +0.1 ps, hold -2.1 ps
+   * - Clock tree with setup and hold repair
+     - 503 s
+     - setup -2.4 ps at SS, hold +8.2 ps at FF, 1,393 clock-gate clones,
+       10,867 hold buffers
+     - setup -1.4 ps at SS, hold +7.6 ps at FF, 1,295 clock-gate clones,
+       11,188 hold buffers
+
+   * - Global route with repair and legalization (``route_global``)
+     - 1,621 s
+     - setup -63.1 ps at SS, hold +5.9 ps at FF, no overflow
+     - setup -108.8 ps at SS, hold 0.0 ps at FF
+
+From ``build/flow/reports/place_summary.txt`` and ``build/flow/logs/cts.log``::
+
+    corner ss: setup WNS 1.4 ps, TNS 0.0 ps, hold WNS 9.2 ps
+    cells: 114026 placed, 1887 tree cells (1393 clock-gate clones), 29 from setup repair, 10867 hold buffers
+    corner ss: setup WNS -2.4 ps, TNS -2.4 ps, hold WNS 20.6 ps, TNS 0.0 ps
+    corner ff: setup WNS 164.5 ps, TNS 0.0 ps, hold WNS 8.2 ps, TNS 0.0 ps
+
+and ``build/flow/logs/route_global.log``::
+
+    Route: ss after global-route repair, setup WNS -63.1 ps, hold WNS 17.6 ps
+    Route: ff after global-route repair, setup WNS 159.8 ps, hold WNS 5.9 ps
+    Total         10340881       3427107           33.14%             0 /  0 /  0
+
+An earlier start of this run on commit 09caad7, whose reader also gave the
+allocator the groups of each queue's third and fourth segments, was
+stopped after its clock-tree stage at -104.5 ps (placement -96.1 ps on the
+read issue path from ``u_read_xbar.accept_q`` to group 7's ``select_q``,
++30.8 ps in ``route-rb13``); d720f7b removed those groups.
+
+Not yet run: the second global route and its repair, the detailed route and its
+ECO, the flavour stage, both trim rounds, the hold stage, final, GDS,
+views, the clock report, the project's own checks on the layout and the
+sign-off run, and revision B's ECO on this base.
