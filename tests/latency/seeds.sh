@@ -8,12 +8,8 @@ limit=11
 mkdir -p "$build"
 
 # Build the bench once
-echo "latency-seeds: building the bench in $build"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    --Mdir "$build/obj" --top-module allium_rxd_tb -o bench -j 4 \
-    -Irtl -Imodel -Itb models/*.sv \
-    $(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-    > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; echo "latency-seeds: build failed"; exit 1; }
+source "$(dirname "$0")/build_bench.sh"
+build_bench "$build" latency-seeds
 
 # Run each seed and read its figure
 worst=0
