@@ -396,11 +396,11 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
    * - ``route-rb14``
      - d720f7b
      - in progress: every stage from an empty build folder for the RTL with
-       the allocator's due groups, through the first global route and
+       the allocator's due groups, through the second global route and
        its repair so far (``runs/route_rb14.rst``)
-     - -63.1 (global route)
-     - -
-     - +5.9 (global route)
+     - +15.0 (estimate)
+     - 0 (estimate)
+     - +10.0 (estimate)
      - 0
      - -
      - -

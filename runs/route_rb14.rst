@@ -41,6 +41,14 @@ Stages so far
      - 1,621 s
      - setup -63.1 ps at SS, hold +5.9 ps at FF, no overflow
      - setup -108.8 ps at SS, hold 0.0 ps at FF
+   * - A second global route of the repaired netlist, repaired again
+       (``route_repair``)
+     - 1,162 s
+     - setup +15.0 ps at SS, hold +10.0 ps at FF, no overflow
+     - setup +15.0 ps, hold +10.0 ps, 7 overflowed edges (92 in all)
+
+The detailed route starts from a global route with no overflow and setup
+met on the estimate, which ``route-rb12`` did not have.
 
 From ``build/flow/reports/place_summary.txt`` and ``build/flow/logs/cts.log``::
 
@@ -55,13 +63,19 @@ and ``build/flow/logs/route_global.log``::
     Route: ff after global-route repair, setup WNS 159.8 ps, hold WNS 5.9 ps
     Total         10340881       3427107           33.14%             0 /  0 /  0
 
+and ``build/flow/logs/route_repair.log``::
+
+    Route: after ss setup WNS 15.0 ps, hold WNS 17.6 ps
+    Route: after ff setup WNS 170.7 ps, hold WNS 10.0 ps
+    Total         10339817       3448372           33.35%             0 /  0 /  0
+
 An earlier start of this run on commit 09caad7, whose reader also gave the
 allocator the groups of each queue's third and fourth segments, was
 stopped after its clock-tree stage at -104.5 ps (placement -96.1 ps on the
 read issue path from ``u_read_xbar.accept_q`` to group 7's ``select_q``,
 +30.8 ps in ``route-rb13``); d720f7b removed those groups.
 
-Not yet run: the second global route and its repair, the detailed route and its
+Not yet run: the detailed route and its
 ECO, the flavour stage, both trim rounds, the hold stage, final, GDS,
 views, the clock report, the project's own checks on the layout and the
 sign-off run, and revision B's ECO on this base.
