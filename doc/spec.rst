@@ -841,13 +841,13 @@ group order (see "Allocator") bring the latency run to 10 cycles and seeds 1
 to 20 of that run to 11 (``make latency-seeds``). Three of seeds 1 to 200
 (42, 165 and 172) each have one pair that takes 12 cycles, and so do 4 of the
 96,000 random pairs of ``make latency-pairs``, with none above 12. In the
-pairs traced, the loaded column loses cycles to writes in a row whose last
-free group in the column is a due group, or on a segment that became due in
-the read cycle, which the allocator's order does not see. In some of them
-the first flit's sixth segment on one port also waits for room there, holds
-its queue's next segment on the other port through the read order, and the
-second flit's speculative reads on that port wait behind it. This miss is
-open.
+pairs traced, the loaded column loses cycles to writes on segments that
+became due in the read cycle, which the allocator's order does not see, or
+in a row whose last free group in the column is a due group. In pair 89 of
+seed 3 (``RWWWWWWWWW`` then ``RRRRRRRRRR``) the write-data queue reads two
+segments in every other cycle only, because each beat of the second flit
+writes the groups of the two segments that its reads have just made due.
+This miss is open.
 
 Clocks, resets and modes
 ------------------------

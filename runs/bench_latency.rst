@@ -496,6 +496,18 @@ c26e267, and 93 at 12 and none above on d720f7b.
 * The same order without the tier of groups written in the cycle before:
   153 at 12 and 3 at 13 in the scratch sweep.
 
-What is left is the case where a row's last free group in the column is a
-due group, and the segment that becomes due in the read cycle itself; both
-are in pending row ``latency_seeds``.
+What is left is the segment that becomes due in the read cycle itself and
+the row whose last free group in the column is a due group; both are in
+pending row ``latency_seeds``. The same scratch print on d720f7b shows the
+first in pair 89 of seed 3 of ``make latency-pairs`` (``RWWWWWWWWW`` then
+``RRRRRRRRRR``, 6 and 5 segments on port 1). The write-data queue read two
+segments in each of cycles 10727, 10729, 10731 and 10733 and none in the
+cycles between, because each beat of the second flit wrote, in column 1,
+the group of the segment that those reads had just made due. Its last
+segment, count 123, was read in cycle 10735 and left 12 cycles after its
+flit's last beat::
+
+    10727 ws=00010001 rd=11 c0:q2#116 c1:q2#115
+    10728 ws=01000010 rd=00   q2 h117 col1 g2 blocked
+    10729 ws=00100100 rd=11 c0:q2#118 c1:q2#117
+    10730 ws=00011000 rd=00   q2 h119 col1 g0 blocked
