@@ -396,13 +396,13 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
    * - ``route-rb14``
      - d720f7b
      - in progress: every stage from an empty build folder for the RTL with
-       the allocator's due groups, through the second global route and
-       its repair so far (``runs/route_rb14.rst``)
+       the allocator's due groups, through the first detailed route so
+       far (``runs/route_rb14.rst``)
      - +15.0 (estimate)
      - 0 (estimate)
      - +10.0 (estimate)
      - 0
-     - -
+     - 0 after the first route (router)
      - -
    * - ``util-wire`` (trial)
      - 215f63f and an uncommitted change

@@ -48,7 +48,16 @@ Stages so far
      - setup +15.0 ps, hold +10.0 ps, 7 overflowed edges (92 in all)
 
 The detailed route starts from a global route with no overflow and setup
-met on the estimate, which ``route-rb12`` did not have.
+met on the estimate, which ``route-rb12`` did not have. Its first pass ended
+with 0 violations in 35 minutes 50 seconds (12 threads), after
+``route-rb12``'s 54,580 at the first iteration::
+
+    57114 17471 16037 2084 576 392 237 137 72 72 31 18 6 6 0
+    Route: 0 violations after detailed routing
+
+The route ECO in the same stage (repair on the extraction of that route and
+a detailed route of the changed nets) was running when this record was
+written.
 
 From ``build/flow/reports/place_summary.txt`` and ``build/flow/logs/cts.log``::
 
@@ -75,7 +84,6 @@ stopped after its clock-tree stage at -104.5 ps (placement -96.1 ps on the
 read issue path from ``u_read_xbar.accept_q`` to group 7's ``select_q``,
 +30.8 ps in ``route-rb13``); d720f7b removed those groups.
 
-Not yet run: the detailed route and its
-ECO, the flavour stage, both trim rounds, the hold stage, final, GDS,
+Not yet run to its end: the route ECO. Not yet run: the flavour stage, both trim rounds, the hold stage, final, GDS,
 views, the clock report, the project's own checks on the layout and the
 sign-off run, and revision B's ECO on this base.
