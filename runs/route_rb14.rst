@@ -55,9 +55,20 @@ with 0 violations in 35 minutes 50 seconds (12 threads), after
     57114 17471 16037 2084 576 392 237 137 72 72 31 18 6 6 0
     Route: 0 violations after detailed routing
 
-The route ECO in the same stage (repair on the extraction of that route and
-a detailed route of the changed nets) was running when this record was
-written.
+The route ECO in the same stage repaired the extraction of that route and
+then routed the changed nets in detail; its detailed route was running when
+this record was written. From ``build/flow/logs/route.log``::
+
+    ECO: before ss setup WNS -30.8 ps, hold WNS -12.7 ps
+    ECO: before ff setup WNS 193.7 ps, hold WNS -3.0 ps
+    ECO: before 91 slew and capacitance violations
+    ECO: repaired ss setup WNS -5.3 ps, hold WNS 12.7 ps
+    ECO: repaired ff setup WNS 193.7 ps, hold WNS 10.0 ps
+    ECO: repaired 3 slew and capacitance violations
+    ECO: 2106 nets to route again, 0 wires given back, 125200 keep their wires
+
+The flavour stage after the route ECO swaps cells where setup still misses
+on the extraction (-5.3 ps before the ECO's own route).
 
 From ``build/flow/reports/place_summary.txt`` and ``build/flow/logs/cts.log``::
 
