@@ -56,8 +56,10 @@ with 0 violations in 35 minutes 50 seconds (12 threads), after
     Route: 0 violations after detailed routing
 
 The route ECO in the same stage repaired the extraction of that route and
-then routed the changed nets in detail; its detailed route was running when
-this record was written. From ``build/flow/logs/route.log``::
+then routed the changed nets in detail. That detailed route was stopped
+with the session at its fifth iteration (13,356, 2,758, 297, 161, 150, 101
+violations), so the route stage has not written its database and reruns
+from ``route_repair.odb``. From ``build/flow/logs/route.log``::
 
     ECO: before ss setup WNS -30.8 ps, hold WNS -12.7 ps
     ECO: before ff setup WNS 193.7 ps, hold WNS -3.0 ps
