@@ -54,13 +54,26 @@ $(FLOW_BUILD)/route_global.inputs: flow/route_global.tcl flow/layer_rc.tcl $(FLO
 $(FLOW_BUILD)/route_repair.inputs: flow/route_repair.tcl flow/moves.tcl flow/layer_rc.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_global.odb
 $(FLOW_BUILD)/route.inputs: flow/route.tcl flow/route_eco.tcl flow/repair_state.tcl flow/route_retry.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_repair.odb
 $(FLOW_BUILD)/route_flavour.inputs: flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route_eco.odb
+# Choose the database of the hold stage
+# With CLOCK_TRIM=1 the two clock trim rounds and their flavour stage run between the route stage's flavour
+# swaps and the hold stage, as in route-rb13. They took 2.7 hours there and take about five on the 15-core build
+# machine, where with them the flow and the two sign-off runs no longer fit in one working day, so the default
+# leaves them out. The register clock skew is then the route stage's (signoff/pending).
+CLOCK_TRIM ?= 0
+ifeq ($(CLOCK_TRIM),1)
+HOLD_IN := $(FLOW_BUILD)/trim_flavour.odb
+HOLD_SPEF := $(FLOW_BUILD)/trim2.spef
+else
+HOLD_IN := $(FLOW_BUILD)/route_flavour.odb
+HOLD_SPEF := $(FLOW_BUILD)/route.spef
+endif
 TRIM_COMMON := flow/route_trim.tcl flow/eco_changes.tcl flow/route_retry.tcl flow/repair_state.tcl flow/extract.tcl \
 	flow/layer_rc.tcl flow/eco_route.sh flow/eco_route.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/trim1.inputs: $(TRIM_COMMON) $(FLOW_BUILD)/route_flavour.odb
 $(FLOW_BUILD)/trim2.inputs: $(TRIM_COMMON) $(FLOW_BUILD)/trim1.odb
 $(FLOW_BUILD)/trim_flavour.inputs: flow/route_flavour.tcl flow/repair_state.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/trim2.odb
 $(FLOW_BUILD)/route_hold.inputs: flow/route_hold.tcl flow/eco_changes.tcl flow/eco_swaps.tcl flow/repair_state.tcl flow/layer_rc.tcl $(FLOW_COMMON) \
-	$(FLOW_BUILD)/trim_flavour.odb
+	$(HOLD_IN)
 $(FLOW_BUILD)/final.inputs: flow/final.tcl flow/final_write.tcl $(FLOW_COMMON) $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/gds.inputs: flow/gds.sh $(FLOW_BUILD)/final/allium_rxd.odb
 
@@ -161,7 +174,7 @@ $(FLOW_BUILD)/trim_flavour.odb: $(FLOW_BUILD)/trim_flavour.inputs
 
 # Swap the slower flavour onto paths that still miss hold at FF on that extraction (no wire changes)
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route_hold.inputs
-	$(call flow_stage,route_hold,HOLD_IN=$(FLOW_BUILD)/trim_flavour.odb HOLD_SPEF=$(FLOW_BUILD)/trim2.spef \
+	$(call flow_stage,route_hold,HOLD_IN=$(HOLD_IN) HOLD_SPEF=$(HOLD_SPEF) \
 		HOLD_OUT=$@ $(OPENROAD) -no_init -exit flow/route_hold.tcl)
 
 # Fit the global-route estimate's layer RC to the kit's extraction of the detailed route
