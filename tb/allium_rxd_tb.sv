@@ -610,6 +610,17 @@ module allium_rxd_tb;
       wait_cycles(40);
     end
     counted_pair();
+    gap_pairs();
+    latency_figures();
+  endtask
+
+  task automatic run_gap_pairs();
+    wait_reset_done();
+    gap_pairs();
+    latency_figures();
+  endtask
+
+  function automatic void latency_figures();
     $display("FIGURE ack_latency_cycles %0d", refmodel.ack_latency_max);
     $display("FIGURE segment_latency_cycles %0d", refmodel.segment_latency_max);
     $display("largest segment latency: %s", refmodel.segment_latency_where);
@@ -617,7 +628,7 @@ module allium_rxd_tb;
     if (refmodel.segment_latency_max > SEGMENT_LATENCY_LIMIT) begin
       bench_error($sformatf("segment latency %0d above %0d", refmodel.segment_latency_max, SEGMENT_LATENCY_LIMIT));
     end
-  endtask
+  endfunction
 
   task automatic run_back_to_back();
     rxd_flit f;
@@ -1894,6 +1905,25 @@ module allium_rxd_tb;
     end
   endtask
 
+  // Largest latency of the segments of one watched flit, in cycles from its last beat
+  function automatic int flit_latency(rxd_transmission t, output string where, output int segments, output int at);
+    int largest;
+    largest = -1;
+    segments = 0;
+    at = -1;
+    where = "no segment seen";
+    foreach (watch_cycle[k]) begin
+      if (int'(watch_tag[k][12:4]) != (t.seq & 511)) continue;
+      segments++;
+      if (watch_cycle[k] - t.beat_cycle[4] > largest) begin
+        largest = watch_cycle[k] - t.beat_cycle[4];
+        at = watch_cycle[k];
+        where = $sformatf("%s index %0d on seg%0d", tag_text(watch_tag[k]), int'(watch_tag[k][3:0]), watch_port[k]);
+      end
+    end
+    return largest;
+  endfunction
+
   // Largest latency of the segments of the watched flits from seq first on, in cycles from each flit's last beat
   function automatic int watched_latency(int first, output string where, output int segments);
     int largest;
@@ -1901,20 +1931,92 @@ module allium_rxd_tb;
     segments = 0;
     where = "no segment seen";
     foreach (partner.watched[i]) begin
-      rxd_transmission t;
-      t = partner.watched[i];
-      if (t.seq < first) continue;
-      foreach (watch_cycle[k]) begin
-        if (int'(watch_tag[k][12:4]) != (t.seq & 511)) continue;
-        segments++;
-        if (watch_cycle[k] - t.beat_cycle[4] > largest) begin
-          largest = watch_cycle[k] - t.beat_cycle[4];
-          where = $sformatf("%s index %0d on seg%0d", tag_text(watch_tag[k]), int'(watch_tag[k][3:0]), watch_port[k]);
-        end
+      int latency;
+      int count;
+      int at;
+      string text;
+      if (partner.watched[i].seq < first) continue;
+      latency = flit_latency(partner.watched[i], text, count, at);
+      segments += count;
+      if (latency > largest) begin
+        largest = latency;
+        where = text;
       end
     end
     return largest;
   endfunction
+
+  // Two isolated flits leave the queue counts at 4 requests, 0 responses and 4 write data. The first flit of the pair
+  // after them has idle cycles between its beats, so port 0's output FIFO is full at its decision, and its responses 6
+  // and 7 wait for room in the only free groups of their rows, which the second flit needs.
+  localparam string GAP_FLITS [2] = '{"WRR--WRWR-", "W---------"};
+  localparam string GAP_PAIR [2] = '{"SWSSSRSSSS", "SSWRSWRWRS"};
+
+  task automatic gap_pair(string name, idle_t idle);
+    int counts [3];
+    int origin;
+    wait_drained(2000);
+    core_reset(4);
+    wait_reset_done();
+
+    // check the counts that the case relies on
+    for (int q = 0; q < 3; q++) begin
+      counts[q] = 0;
+      foreach (GAP_FLITS[i]) counts[q] += class_total(GAP_FLITS[i], q);
+    end
+    if (counts[0] != 4 || counts[1] != 0 || counts[2] != 4) begin
+      bench_error($sformatf("gap pair: queue counts %0d %0d %0d, 4 0 4 planned", counts[0], counts[1], counts[2]));
+    end
+
+    // send the isolated flits, then the pair back to back with idle cycles inside its first flit
+    case_start(name, 1);
+    partner.gap = 40;
+    foreach (GAP_FLITS[i]) send(GAP_FLITS[i]);
+    wait_partner_idle(400);
+    partner.gap = 0;
+    partner.plan_spaced(ERROR_NONE, 0, idle, 0);
+    send(GAP_PAIR[0]);
+    send(GAP_PAIR[1]);
+    wait_partner_idle(200);
+    partner.gap = 40;
+    case_end();
+    if (partner.watched.size() != 4) begin
+      bench_error($sformatf("gap pair: %0d flits sent, 4 planned", partner.watched.size()));
+      return;
+    end
+    for (int i = 1; i < 4; i++) begin
+      int gap;
+      gap = partner.watched[i].beat_cycle[0] - partner.watched[i - 1].beat_cycle[4] - 1;
+      if (gap != (i == 3 ? 0 : 40)) bench_error($sformatf("gap pair: %0d idle cycles before seq %0d", gap, i));
+    end
+    expect_spacing(partner.watched[2], idle);
+    expect_spacing(partner.watched[3], '0);
+
+    // report each flit of the pair, in cycles from beat 0 of its first flit
+    origin = partner.watched[2].beat_cycle[0];
+    for (int i = 2; i < 4; i++) begin
+      int largest;
+      int segments;
+      int at;
+      string where;
+      largest = flit_latency(partner.watched[i], where, segments, at);
+      $display("case %s: seq %0d, last beat in cycle %0d, largest segment latency %0d cycles, %s in cycle %0d", case_name, i,
+               partner.watched[i].beat_cycle[4] - origin, largest, where, at - origin);
+      if (segments != 10) bench_error($sformatf("gap pair: %0d of 10 segments of seq %0d left", segments, i));
+      if (largest > SEGMENT_LATENCY_LIMIT) begin
+        bench_error($sformatf("gap pair: seq %0d segment latency %0d above %0d", i, largest, SEGMENT_LATENCY_LIMIT));
+      end
+    end
+  endtask
+
+  task automatic gap_pairs();
+    gap_pair("pair with an idle cycle after beat 0", idle_of(1, 0, 0, 0));
+    gap_pair("pair with 2 idle cycles after beat 0", idle_of(2, 0, 0, 0));
+    gap_pair("pair with 3 idle cycles after beat 0", idle_of(3, 0, 0, 0));
+    gap_pair("pair with 4 idle cycles after beat 0", idle_of(4, 0, 0, 0));
+    gap_pair("pair with 8 idle cycles after beat 0", idle_of(8, 0, 0, 0));
+    gap_pair("pair with 3 idle cycles before beat 2", idle_of(0, 3, 0, 0));
+  endtask
 
   // Back-to-back pairs after random isolated flits, outside CI
   // A pair above the latency bound is listed and counted in the histogram, but it is not a bench error, because
@@ -1945,6 +2047,9 @@ module allium_rxd_tb;
       int port;
       int latency;
       int segments;
+      int gap_beat;
+      int gap_cycles;
+      idle_t idle;
       string first;
       string second;
       string where;
@@ -1958,6 +2063,14 @@ module allium_rxd_tb;
 
       // send the pair and watch its segments leave
       heavy_pair(first, second, port);
+      gap_beat = 0;
+      gap_cycles = 0;
+      idle = '0;
+      if ($urandom_range(9, 0) < 3) begin
+        gap_beat = $urandom_range(3, 1);
+        gap_cycles = $urandom_range(3, 1);
+        idle[gap_beat] = 8'(gap_cycles);
+      end
       watch_cycle.delete();
       watch_port.delete();
       watch_tag.delete();
@@ -1965,6 +2078,7 @@ module allium_rxd_tb;
       partner.watching = 1;
       watching = 1;
       partner.gap = 0;
+      if (gap_cycles > 0) partner.plan_spaced(ERROR_NONE, 0, idle, 0);
       send(first);
       send(second);
       wait_partner_idle(200);
@@ -1978,6 +2092,8 @@ module allium_rxd_tb;
         bench_error($sformatf("pair %0d (%s %s) was not sent back to back", i, first, second));
         continue;
       end
+      case_name = $sformatf("pair %0d", i);
+      expect_spacing(partner.watched[0], idle);
       latency = watched_latency(partner.watched[0].seq, where, segments);
       if (segments != 20) bench_error($sformatf("pair %0d (%s %s): %0d of 20 segments left", i, first, second, segments));
       if (histogram.exists(latency)) histogram[latency]++;
@@ -1986,6 +2102,7 @@ module allium_rxd_tb;
       if (latency > SEGMENT_LATENCY_LIMIT) begin
         late++;
         $display("LATE pair %0d %s %s: %0d cycles, %s, port %0d heavy", i, first, second, latency, where, port);
+        if (gap_cycles > 0) $display("pair %0d: %0d idle cycles before beat %0d of its first flit", i, gap_cycles, gap_beat);
       end
       if ((i + 1) % 1000 == 0) $display("cycle %0d: %0d pairs, worst %0d cycles, %0d above %0d", cycle, i + 1, worst, late,
                                          SEGMENT_LATENCY_LIMIT);
@@ -2063,6 +2180,7 @@ module allium_rxd_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "gap_pairs": run_gap_pairs();
       "back_to_back": run_back_to_back();
       "replay": run_replay();
       "sequence": run_sequence();
