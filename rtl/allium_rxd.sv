@@ -134,6 +134,8 @@ module allium_rxd
   // Allocator candidates and reader view
   logic [2:0][5:0]   head_row;
   logic [7:0]        due_group;
+  logic [7:0]        later_group;
+  logic              decide_next;
   logic [1:0]        result_write;
   logic [1:0][2:0]   result_group;
   logic [1:0][5:0]   result_row;
@@ -290,6 +292,7 @@ module allium_rxd
     .reject_q           (reject_q),
     .head_row           (head_row),
     .due_group          (due_group),
+    .later_group        (later_group),
     .overflow           (buffer_overflow),
     .result_write       (result_write),
     .result_group       (result_group),
@@ -359,9 +362,13 @@ module allium_rxd
   end
 
   // Reader
+  // The flit checker decides in the cycle after a flit's last beat or abort at the A stage.
+  assign decide_next = flit_abort | (beat_valid & beat_last);
+
   rxd_reader u_reader (
     .clk                (clk),
     .reset              (reset),
+    .decide_next        (decide_next),
     .decide_valid       (decide_valid),
     .accept             (accept),
     .reject_q           (reject_q),
@@ -382,7 +389,8 @@ module allium_rxd
     .column_speculative (column_speculative),
     .column_queue       (column_queue),
     .column_count       (column_count),
-    .due_group          (due_group)
+    .due_group          (due_group),
+    .later_group        (later_group)
   );
 
   // Read crossbar and segment ports

@@ -18,6 +18,8 @@ module rxd_alloc_candidate (
   input  logic [7:0]      recent,
   // Groups of the reader's next two segments per queue
   input  logic [7:0]      due,
+  // Groups of the two segments after those per queue
+  input  logic [7:0]      later,
 
   // Picks
   output logic            overflow,
@@ -50,9 +52,9 @@ module rxd_alloc_candidate (
   logic [2:0]      lone_single;
   logic [2:0][1:0][3:0] column_first;
   logic [2:0][1:0][3:0] column_next;
-  logic [1:0][3:0][3:0] ahead;
-  logic [1:0][3:0] renew_first;
-  logic [1:0][3:0] renew_next;
+  logic [2:0][1:0][3:0][3:0] ahead;
+  logic [2:0][1:0][3:0] renew_first;
+  logic [2:0][1:0][3:0] renew_next;
   logic [2:0][3:0] lone_first;
   logic [2:0][3:0] lone_next;
   logic [2:0][3:0] renew_due_first;
@@ -123,23 +125,32 @@ module rxd_alloc_candidate (
   endfunction
 
   // Order the groups of each column from registers alone
-  // Fresh groups come first, then those taken in the cycle before, and those due at the reader come last, each tier
-  // lowest first. A read waits while its group is written, so a write to the group of a due segment would hold that
-  // segment and, through the order of its queue's reads, the next one. The order is formed apart from the free sets,
-  // which then only select.
+  // Fresh groups come first, then those taken in the cycle before, then those of the third and fourth segments due at
+  // the reader, and those of the first two come last. A read waits while its group is written, so a write to the group
+  // of a due segment would hold that segment and, through the order of its queue's reads, the next one. The order is
+  // formed apart from the free sets, which then only select.
   for (genvar c = 0; c < 2; c++) begin : g_order
     logic [3:0][1:0] tier;
 
     for (genvar g = 0; g < 4; g++) begin : g_tier
-      assign tier[g] = due[4*c + g] ? 2'd2 : recent[4*c + g] ? 2'd1 : 2'd0;
-
-      for (genvar h = 0; h < 4; h++) begin : g_ahead
-        assign ahead[c][g][h] = (tier[h] < tier[g]) || (tier[h] == tier[g] && h < g);
-      end
+      assign tier[g] = due[4*c + g] ? 2'd3 : later[4*c + g] ? 2'd2 : recent[4*c + g] ? 2'd1 : 2'd0;
     end
 
-    assign renew_first[c] = first_in_order(4'hF, ahead[c]);
-    assign renew_next[c] = second_in_order(4'hF, ahead[c]);
+    // Break ties from group q of the column for queue q
+    // With one tie order for all queues, the rows of every queue would leave the same group for last, and a row's
+    // last segment, which has no choice, would land on the group where another queue's last segment waits.
+    for (genvar q = 0; q < 3; q++) begin : g_rotate
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        for (genvar h = 0; h < 4; h++) begin : g_ahead
+          localparam int RANK_G = (g + 4 - q) % 4;
+          localparam int RANK_H = (h + 4 - q) % 4;
+          assign ahead[q][c][g][h] = (tier[h] < tier[g]) || (tier[h] == tier[g] && RANK_H < RANK_G);
+        end
+      end
+
+      assign renew_first[q][c] = first_in_order(4'hF, ahead[q][c]);
+      assign renew_next[q][c] = second_in_order(4'hF, ahead[q][c]);
+    end
   end
 
   // Derive each queue's candidate picks from its state alone
@@ -169,19 +180,19 @@ module rxd_alloc_candidate (
       logic [3:0] used;
 
       assign used = state_used[q][4*c +: 4];
-      assign column_first[q][c] = (used == 4'hF) ? renew_first[c] : first_in_order(~used, ahead[c]);
-      assign column_next[q][c] = (used == 4'hF) ? renew_next[c] : second_in_order(~used, ahead[c]);
+      assign column_first[q][c] = (used == 4'hF) ? renew_first[q][c] : first_in_order(~used, ahead[q][c]);
+      assign column_next[q][c] = (used == 4'hF) ? renew_next[q][c] : second_in_order(~used, ahead[q][c]);
     end
 
     assign lone_first[q] = column[q] ? column_first[q][1] : column_first[q][0];
     assign lone_next[q] = column[q] ? column_next[q][1] : column_next[q][0];
-    assign renew_due_first[q] = column[q] ? renew_first[1] : renew_first[0];
-    assign renew_due_next[q] = column[q] ? renew_next[1] : renew_next[0];
+    assign renew_due_first[q] = column[q] ? renew_first[q][1] : renew_first[q][0];
+    assign renew_due_next[q] = column[q] ? renew_next[q][1] : renew_next[q][0];
 
     // Pick for segment B after A of the same queue
     // When A opens a row, B takes the other column of the new row.
     assign same_open[q] = ~due_full[q] & other_full[q];
-    assign same_pick[q] = due_full[q] ? (column[q] ? renew_first[0] : renew_first[1]) :
+    assign same_pick[q] = due_full[q] ? (column[q] ? renew_first[q][0] : renew_first[q][1]) :
                           (column[q] ? column_first[q][0] : column_first[q][1]);
   end
 

@@ -19,6 +19,7 @@ module rxd_bank_alloc (
   // Reader heads before any speculative read, and the groups of the segments due at the reader
   input  logic [2:0][5:0]   head_row,
   input  logic [7:0]        due_group,
+  input  logic [7:0]        later_group,
   output logic              overflow,
 
   // Allocation-result registers, segment A at index 0 and B at index 1
@@ -110,6 +111,7 @@ module rxd_bank_alloc (
     .head_row       (head_row),
     .recent         (result_group_write_q),
     .due            (due_group),
+    .later          (later_group),
     .overflow       (continue_overflow),
     .group          (continue_group),
     .row            (continue_row),
@@ -135,6 +137,7 @@ module rxd_bank_alloc (
     .head_row       (head_row),
     .recent         (result_group_write_q),
     .due            (due_group),
+    .later          (later_group),
     .overflow       (restart_overflow),
     .group          (restart_group),
     .row            (restart_row),

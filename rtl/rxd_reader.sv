@@ -4,7 +4,8 @@ module rxd_reader (
   input  logic              clk,
   input  logic              reset,
 
-  // Decision
+  // Decision, and a decision due in the next cycle
+  input  logic              decide_next,
   input  logic              decide_valid,
   input  logic              accept,
   input  logic              reject_q,
@@ -34,8 +35,9 @@ module rxd_reader (
   output logic [1:0][1:0]   column_queue,
   output logic [1:0][7:0]   column_count,
 
-  // Groups of each queue's next two readable segments, for the allocator's order
-  output logic [7:0]        due_group
+  // Groups of each queue's next two readable segments and of the four after them, for the allocator's order
+  output logic [7:0]        due_group,
+  output logic [7:0]        later_group
 );
 
   localparam int HEAD = 0;
@@ -97,6 +99,7 @@ module rxd_reader (
   logic [1:0]       speculative_room_q;
   logic [2:0]       hold_q;
   logic             accept_q;
+  logic             decision_window_q;
 
   logic [1:0]       committed_waiting;
   logic [2:0]       first_column;
@@ -165,6 +168,9 @@ module rxd_reader (
   logic [2:0]            hold_next;
   logic [7:0]            due_next;
   logic [7:0]            due_q;
+  logic [2:0][3:0][1:0]  beyond_group;
+  logic [7:0]            later_next;
+  logic [7:0]            later_q;
 
   assign first_row[0] = 6'd0;
   assign first_row[1] = 6'd16;
@@ -239,7 +245,22 @@ module rxd_reader (
     end
   end
 
+  // Give it as well the groups of the segments that can be third and fourth from the head in the next cycle
+  // A queue reads up to two segments in a cycle, so those can be due in the next cycle, when the allocator's write of
+  // this cycle reaches its SRAM cycle.
+  always_comb begin
+    later_next = '0;
+    for (int q = 0; q < 3; q++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (readable_ahead[q] > 8'(j + 2)) begin
+          later_next[{head_count_q[q][0] ^ j[0], beyond_group[q][j]}] = 1'b1;
+        end
+      end
+    end
+  end
+
   assign due_group = due_q;
+  assign later_group = later_q;
 
   // Place the two head segments
   for (genvar q = 0; q < 3; q++) begin : g_head
@@ -274,9 +295,11 @@ module rxd_reader (
 
   // Find room for a speculative read in each port's store
   // A speculative entry is never loaded into the output register, so a port's speculative reads in flight and
-  // entries held must fit the four entries of its store. A registered decision clears them all.
+  // entries held must fit the four entries of its store. A registered decision clears them all. A read issued in the
+  // decision cycle reaches the store two cycles after the decision is registered, as a committed entry or not at all,
+  // so the limit is lifted in the decision cycle and the cycle after it.
   for (genvar p = 0; p < 2; p++) begin : g_speculative_room
-    assign speculative_room[p] = speculative_room_q[p] | accept_q | reject_q;
+    assign speculative_room[p] = speculative_room_q[p] | decision_window_q;
   end
 
   // Rank the queues by older flits, then by the committed and the readable segments left up to three, then round robin
@@ -461,6 +484,19 @@ module rxd_reader (
     assign candidate_length[q][ROLLBACK] = 4'd8;
     assign candidate_start[q][ROLLBACK] = '0;
 
+    // Locate the segments two to five places beyond the head, for the allocator's order only
+    // A row holds at least six segments, so they lie in the head's row or in the first six places of the next. These
+    // are the third and fourth segments after none, one or two reads, so the reads issued select nothing here.
+    for (genvar j = 0; j < 4; j++) begin : g_beyond
+      logic [3:0] position;
+      logic [3:0] start;
+
+      assign position = head_position_q[q] + 4'(j + 2);
+      assign start = position - head_length[q];
+      assign beyond_group[q][j] = (position < head_length[q]) ? head_written[2*position[2:0] +: 2] :
+                                                                 following_written[2*start[2:0] +: 2];
+    end
+
     // Locate the first two segments from each place, and count what is readable and committed beyond it
     for (genvar k = 0; k < 4; k++) begin : g_place
       logic [3:0] second_position;
@@ -596,8 +632,10 @@ module rxd_reader (
       older_left_q <= '0;
       older_q <= '0;
       accept_q <= 1'b0;
+      decision_window_q <= 1'b0;
       round_robin_q <= 2'd0;
       due_q <= '0;
+      later_q <= '0;
     end else begin
       for (int q = 0; q < 3; q++) begin
         head_row_q[q] <= head_next[q].row;
@@ -630,7 +668,9 @@ module rxd_reader (
         older_q[q] <= older_left_next[q] != 8'd0;
       end
       accept_q <= accept;
+      decision_window_q <= decide_next | decide_valid;
       due_q <= due_next;
+      later_q <= later_next;
       if (issue_any) begin
         round_robin_q <= (winner == 2'd2) ? 2'd0 : winner + 2'd1;
       end

@@ -20,6 +20,9 @@ module rxd_alloc_candidate (
   // Groups of the reader's next two segments per queue
   input  logic [7:0]      due,
 
+  // Groups of the two segments after those per queue
+  input  logic [7:0]      later,
+
   // Picks
   output logic            overflow,
   output logic [1:0][2:0] group,
@@ -57,19 +60,22 @@ module rxd_alloc_candidate (
 
   // Take the first group of a free set in the allocator's order
   // Groups that are neither taken by the beat of the cycle before nor due at the reader come first, then those taken
-  // before that are not due, then those due, each lowest first.
+  // before, then those of the third and fourth segments due, then those of the first two. Within a tier queue q
+  // starts from group q of the column and wraps round.
   function automatic logic [1:0] first_free(input logic [3:0] free, input logic [3:0] taken_before,
-                                            input logic [3:0] due_here);
+                                            input logic [3:0] later_here, input logic [3:0] due_here,
+                                            input int queue);
     logic [1:0] result;
     logic       found;
     result = 2'd0;
     found = 1'b0;
-    for (int tier = 0; tier < 3; tier++) begin
-      for (int g = 0; g < 4; g++) begin
-        logic in_tier;
-        in_tier = (tier == 0) ? (!taken_before[g] && !due_here[g]) :
-                  (tier == 1) ? (taken_before[g] && !due_here[g]) : due_here[g];
-        if (!found && free[g] && in_tier) begin
+    for (int tier = 0; tier < 4; tier++) begin
+      for (int i = 0; i < 4; i++) begin
+        int g;
+        int group_tier;
+        g = (i + queue) % 4;
+        group_tier = due_here[g] ? 3 : later_here[g] ? 2 : taken_before[g] ? 1 : 0;
+        if (!found && free[g] && group_tier == tier) begin
           result = 2'(g);
           found = 1'b1;
         end
@@ -103,6 +109,8 @@ module rxd_alloc_candidate (
     logic [3:0] b_taken_before;
     logic [3:0] a_due;
     logic [3:0] b_due;
+    logic [3:0] a_later;
+    logic [3:0] b_later;
     logic       a_single;
 
     next_row = state_row;
@@ -126,6 +134,8 @@ module rxd_alloc_candidate (
     b_taken_before = recent[4*b_column +: 4];
     a_due = due[4*a_column +: 4];
     b_due = due[4*b_column +: 4];
+    a_later = later[4*a_column +: 4];
+    b_later = later[4*b_column +: 4];
 
     // Open A's next row when its due column is full
     if (a_valid && state_used[a_queue][4*a_column +: 4] == 4'hF) begin
@@ -144,9 +154,9 @@ module rxd_alloc_candidate (
     b_free = (state_used[b_queue][4*b_column +: 4] == 4'hF) ? 4'hF : ~state_used[b_queue][4*b_column +: 4];
 
     // Pick A's group, avoiding B's only free group when A has another
-    a_group = first_free(a_free, a_taken_before, a_due);
+    a_group = first_free(a_free, a_taken_before, a_later, a_due, a_queue);
     if (shared && free_groups(b_free) == 1 && (a_free & ~b_free) != 4'd0) begin
-      a_group = first_free(a_free & ~b_free, a_taken_before, a_due);
+      a_group = first_free(a_free & ~b_free, a_taken_before, a_later, a_due, a_queue);
     end
 
     // Take A's slot
@@ -169,9 +179,9 @@ module rxd_alloc_candidate (
     b_free = ~next_used[b_queue][4*b_column +: 4];
 
     // Pick B's group, closing B's row short when both rows had a single free group, whichever groups they were
-    b_group = first_free(b_free, b_taken_before, b_due);
+    b_group = first_free(b_free, b_taken_before, b_later, b_due, b_queue);
     if (shared && free_groups(b_free) >= 2) begin
-      b_group = first_free(b_free & ~(4'd1 << a_group), b_taken_before, b_due);
+      b_group = first_free(b_free & ~(4'd1 << a_group), b_taken_before, b_later, b_due, b_queue);
     end else if (shared && a_single) begin
       short_close = 1'b1;
       short_row = b_row;
@@ -183,7 +193,7 @@ module rxd_alloc_candidate (
       overflow = overflow | (next_row[b_queue] == head_row[b_queue]);
       b_row = next_row[b_queue];
       b_position = 4'd0;
-      b_group = first_free(~(4'd1 << a_group), b_taken_before, b_due);
+      b_group = first_free(~(4'd1 << a_group), b_taken_before, b_later, b_due, b_queue);
     end
 
     // Take B's slot

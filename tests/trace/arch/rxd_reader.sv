@@ -4,7 +4,8 @@ module rxd_reader (
   input  logic              clk,
   input  logic              reset,
 
-  // Decision
+  // Decision, and a decision due in the next cycle
+  input  logic              decide_next,
   input  logic              decide_valid,
   input  logic              accept,
   input  logic              reject_q,
@@ -34,8 +35,9 @@ module rxd_reader (
   output logic [1:0][1:0]   column_queue,
   output logic [1:0][7:0]   column_count,
 
-  // Groups of each queue's next two readable segments, for the allocator's order
-  output logic [7:0]        due_group
+  // Groups of each queue's next two readable segments and of the four after them, for the allocator's order
+  output logic [7:0]        due_group,
+  output logic [7:0]        later_group
 );
 
   // Output FIFO entries per port, and those besides the output register
@@ -50,6 +52,9 @@ module rxd_reader (
   logic [2:0][3:0] committed_position_q;
   logic [2:0][7:0] committed_head_q;
   logic [2:0]      outstanding_q;
+  logic [2:0][5:0] previous_row_q;
+  logic [2:0][3:0] previous_position_q;
+  logic [2:0][7:0] previous_count_q;
 
   // Counts, lengths, rank and fill
   logic [2:0][7:0]  readable_q;
@@ -172,6 +177,43 @@ module rxd_reader (
     end
   end
 
+  // Give it the groups of the segments two to five places beyond each head as it stood in the cycle before
+  // A queue reads up to two segments in a cycle, so these hold its third and fourth segments in this cycle.
+  always_comb begin
+    later_group = 8'd0;
+    for (int q = 0; q < 3; q++) begin
+      for (int j = 2; j < 6; j++) begin
+        logic [4:0] place;
+        logic [5:0] row;
+        logic [3:0] position;
+        place = 5'(previous_position_q[q]) + 5'(j);
+        if (place < 5'(length_q[previous_row_q[q]])) begin
+          row = previous_row_q[q];
+          position = place[3:0];
+        end else begin
+          row = row_after(previous_row_q[q], q);
+          position = 4'(place - 5'(length_q[previous_row_q[q]]));
+        end
+        if (8'(readable_count[q] - previous_count_q[q]) > 8'(j)) begin
+          later_group[{previous_count_q[q][0] ^ j[0], record_group[row][2*position[2:0] +: 2]}] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Keep each head as it stood in the cycle before
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_row_q <= {6'd40, 6'd16, 6'd0};
+      previous_position_q <= '0;
+      previous_count_q <= '0;
+    end else begin
+      previous_row_q <= row_now;
+      previous_position_q <= position_now;
+      previous_count_q <= count_now;
+    end
+  end
+
   // Find the columns on which a committed segment is still unread
   always_comb begin
     committed_waiting = 2'b00;
@@ -186,13 +228,13 @@ module rxd_reader (
 
   // Find the room in each output FIFO
   // A speculative entry is never loaded into the output register, so the speculative reads of a port must fit its
-  // store until the decision is registered.
+  // store until the decision is registered. A read issued in the decision cycle arrives after that.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       fill_now[p] = fill_q[p] - 3'(port_release[p]) - (reject_q ? speculative_fill_q[p] : 3'd0);
       speculative_fill_now[p] = (accept_q || reject_q) ? 3'd0 : speculative_fill_q[p];
       room[p] = fill_now[p] < 3'(FIFO_ENTRIES);
-      speculative_room[p] = speculative_fill_now[p] < 3'(STORE_ENTRIES);
+      speculative_room[p] = decide_valid || speculative_fill_now[p] < 3'(STORE_ENTRIES);
     end
   end
 
