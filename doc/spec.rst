@@ -29,7 +29,7 @@ utilization, is a die of 234.144 by 348.840 um (81,679 um2) around a core of
 229.824 by 344.520 um (79,179 um2), with 2.16 um between core and die on each
 side. Open misses at freeze are listed in ``signoff/pending``.
 
-Three changes have been made since the freeze, and each keeps every port and
+Four changes have been made since the freeze, and each keeps every port and
 the outline. The allocator's group order (section "Allocator", commit
 689dd0b) answers the latency-run seeds that took 12 cycles (``make
 latency-seeds``, pending row ``latency_seeds``) and changes only
@@ -43,7 +43,13 @@ short close follow the free counts alone
 (sections "Allocator" and "Reader and output FIFOs"). It answers a
 back-to-back pair whose segments left 13 cycles after its last beat, and
 changes ``rxd_alloc_candidate``, ``rxd_bank_alloc``, ``rxd_reader`` and the
-wiring in ``allium_rxd``.
+wiring in ``allium_rxd``. The fourth change (commit 127f33e) starts each
+queue's group order at its own position, adds the later groups to the order
+(``later_group``) and lets a port take a fifth speculative read in the
+decision cycle (sections "Allocator" and "Reader and output FIFOs"). It
+answers a back-to-back pair whose first flit has an idle cycle between its
+beats and whose segments left 13 cycles after its last beat, and changes the
+same modules.
 
 Data flow
 ---------
@@ -433,17 +439,23 @@ count. A segment's due column is its queue's ``k mod 2``, and its free set is
 the unused groups of its queue's open row in that column. A and B are
 allocated together, A first.
 
-A free set is taken in a fixed order of three tiers, each lowest first.
-Fresh groups come first, then the groups that the allocator took in the cycle
-before, and the due groups come last. The groups taken in the cycle before
+A free set is taken in a fixed order of four tiers. Fresh groups come first,
+then the groups that the allocator took in the cycle before, then the later
+groups, and the due groups come last. The groups taken in the cycle before
 are those of the written beat one cycle earlier, from the allocation-result
 register ``result_group_write_q``, and none when that beat was absent or
 suppressed. The due groups are those of each queue's next two readable
 segments as the reader's register shows them in the allocation cycle
-(``due_group``, section "Reader and output FIFOs"). A due group that was
-also taken in the cycle before counts as due. A segment's first free group
-is the first of its free set in this order, and its second free group the
-next. A row that opens has every group free and takes the same order.
+(``due_group``). The later groups are those of the readable segments two to
+five places beyond each queue's head as it stood one cycle earlier
+(``later_group``), which hold the third and fourth segments from the head in
+the allocation cycle whatever the queue read in the cycle before (section
+"Reader and output FIFOs"). A group in more than one of these sets takes the
+last of their tiers. Within a tier, a segment of queue ``q`` (0 for
+requests, 1 for responses, 2 for write data) takes the groups of its column
+from position ``q`` on and wraps round. A segment's first free group is the
+first of its free set in this order, and its second free group the next. A
+row that opens has every group free and takes the same order.
 
 .. list-table::
    :header-rows: 1
@@ -503,18 +515,26 @@ on the reader's heads through the order, while the counts do not.
 The order serves back-to-back pairs. A read waits while its group is
 written, and a queue's reads are issued in order across both columns, so a
 write to the group of a queue's next segment holds that segment and the one
-after it in the other column. With the lowest free group first, every queue
-would fill its rows in the same order, and segments of different queues at
-the same place in their rows would share a group. Taking the groups due at
-the reader last keeps the next two segments of every queue clear of writes
-wherever the free set has another group. Taking the groups written in the
-cycle before after the fresh ones keeps a head that such a write held from
-being held again. The order cannot choose where a row has a single free
-group left in the column, and it does not see a segment that becomes due in
-the read cycle itself. The due groups show the heads before the allocation
-cycle's reads, and a queue that reads in that cycle moves on to segments
-whose groups the allocator does not see. Section "Sizes and margins" gives
-what is left.
+after it in the other column. Taking the groups due at the reader last keeps
+the next two segments of every queue clear of writes wherever the free set
+has another group. The due groups show the heads before the allocation
+cycle's reads, and a write reaches its SRAM cycle when the reads of the next
+cycle are issued, by which time a queue that reads two segments has moved on
+to the third and fourth. The later groups come just before the due ones for
+this reason. They are taken from the head of the cycle before, and not from
+the head after the allocation cycle's reads, so that neither they nor the
+due groups depend on the reads being issued. Taking the groups written in
+the cycle before after the fresh ones keeps a head that such a write held
+from being held again.
+
+The order cannot choose where a row has a single free group left in the
+column, and that segment then takes whatever group its row left. With one
+starting position for all queues, every queue would fill its rows in the
+same order and leave the same group for last, so the last segment of a row
+would be written to the group that holds the waiting last segments of the
+other queues' rows. Starting each queue at its own position makes the rows
+of different queues end on different groups whenever their choices were
+free. Section "Sizes and margins" gives what is left.
 
 Reader and output FIFOs
 -----------------------
@@ -557,7 +577,7 @@ cycle.
        output FIFO's five entries. A speculative read for port ``p`` is
        issued only while the port's speculative reads since the last
        registered decision, in flight or held, are fewer than four, or in
-       cycle ``D+1`` itself
+       cycle ``D`` or ``D+1``
    * - Arbitration
      - By rank over the queues. The first eligible queue by rank takes its
        head's column and, if it can, ``k+1`` in the other column. A column
@@ -586,7 +606,11 @@ The reader gives the allocator ``due_group``, one bit per bank group, set
 for the group of each queue's first and second readable segment from the
 head. It is decoded from the lookahead of the next cycle into a register of
 its own, so that in each cycle it shows the heads as they stand before that
-cycle's reads, and the allocator's order sees only registers (section
+cycle's reads. The reader also gives ``later_group``, set for the groups of
+each queue's readable segments two to five places beyond the head. It is
+decoded from the head as it stands, before the reads are known, with the
+row records and readable counts of the next cycle, into a register of its
+own. The allocator's order therefore sees only registers (section
 "Allocator").
 
 The rank is formed from registers only. Each queue's count of committed and
@@ -611,7 +635,12 @@ A speculative entry is never loaded into a port's output register, so
 ``segP_valid`` is never 1 for a segment of an undecided or rejected flit.
 Speculative entries can therefore wait only in the four entries of the
 store behind the output register, which is why a port takes at most four
-speculative reads before the decision. Because a speculative read waits for
+speculative reads before the decision cycle. A read issued in cycle ``D``
+reaches the output FIFO at edge ``D+3``, after the decision is registered,
+so it arrives as a committed entry or is dropped in flight, and the limit
+does not apply to it. The reader lifts the limit in cycles ``D`` and
+``D+1`` from a register that it loads in the cycle before ``D``, from the
+last beat or the abort at the A stage. Because a speculative read waits for
 every committed segment due on its column, speculative entries are always
 the youngest of their port, and a reject drops them by moving the FIFO's
 tail back over them.
@@ -831,23 +860,31 @@ edge 5 and leaves in cycle 5, and the next four leave in cycles 6 to 9. The
 first entry is free again in cycle 6, the sixth read is issued then, and its
 segment leaves in cycle 10. When the flit's beats are spread over more
 cycles, its decision comes later and a fifth speculative read on a port waits
-for it, so the store never holds more than four speculative entries.
+for the decision cycle. Issued there, it reaches the output FIFO after the
+decision is registered, so the store never holds more than four speculative
+entries.
 
 When a second flit follows back to back, its reads start only once the first
 flit's decision is registered, and both flits share each port's five
-entries. On back-to-back pairs chosen to put the most segments on one port, the
-reader's queue ranking (see "Reader and output FIFOs") and the allocator's
-group order (see "Allocator") bring the latency run to 10 cycles and seeds 1
-to 20 of that run to 11 (``make latency-seeds``). Three of seeds 1 to 200
-(42, 165 and 172) each have one pair that takes 12 cycles, and so do 4 of the
-96,000 random pairs of ``make latency-pairs``, with none above 12. In the
-pairs traced, the loaded column loses cycles to writes on segments that
-became due in the read cycle, which the allocator's order does not see, or
-in a row whose last free group in the column is a due group. In pair 89 of
-seed 3 (``RWWWWWWWWW`` then ``RRRRRRRRRR``) the write-data queue reads two
-segments in every other cycle only, because each beat of the second flit
-writes the groups of the two segments that its reads have just made due.
-This miss is open.
+entries. A port that carries six segments of the first flit issues its
+sixth read in cycle ``D+3`` at the earliest, when the FIFO entry of its first
+segment is free again, and must issue it by ``D+5``. The second flit's beats
+2 to 4 are written in those cycles, and a row that has a single free group
+left in a column takes it whatever segment waits there. The reader's queue
+ranking (see "Reader and output FIFOs") and the allocator's group order (see
+"Allocator") keep most pairs clear of such writes.
+
+On back-to-back pairs chosen to put the most segments on one port, the
+latency run takes 10 cycles. Seeds 1 to 200 of that run take at most 11
+except seeds 8 and 79 (``LATENCY_SEEDS="$(seq 1 200)" make latency-seeds``),
+which each have one pair at 12, and 3 of the 96,000 random pairs of ``make
+latency-pairs`` take 12 (394 take 11), with none above 12. The pair
+``SWSSSRSSSS`` then ``SSWRSWRWRS``, sent after ``WRR--WRWR-`` and
+``W---------``, takes 10 cycles with 0 to 3 idle cycles before each of the
+first flit's beats 1 to 4, and with 4 or 8 idle cycles before beat 1. In the
+pairs traced at 12, the sixth read of the loaded port, or the segment before
+it in the other column, meets writes in cycles ``D+3`` to ``D+5`` to groups
+that were the last free groups of the second flit's rows. This miss is open.
 
 Clocks, resets and modes
 ------------------------
