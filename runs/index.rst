@@ -395,15 +395,26 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 19,458.0
    * - ``route-rb14``
      - d720f7b
-     - in progress: every stage from an empty build folder for the RTL with
-       the allocator's due groups, through the first detailed route so
-       far (``runs/route_rb14.rst``)
+     - every stage from an empty build folder for the RTL with the
+       allocator's due groups, through the first detailed route; stopped in
+       the route ECO's detailed route (``runs/route_rb14.rst``)
      - +15.0 (estimate)
      - 0 (estimate)
      - +10.0 (estimate)
      - 0
      - 0 after the first route (router)
      - -
+   * - ``route-rb15``
+     - 0857d6d (RTL of d720f7b)
+     - ``route-rb14`` again from an empty build folder, without the clock
+       trim rounds, to GDS, views and a whole sign-off run
+       (``runs/route_rb15.rst``); SIGNOFF_VERDICT
+     - +7.5 (extraction)
+     - 0 (extraction)
+     - +3.3 (extraction)
+     - 0 (both repairs); 36 in the route ECO's second global route
+     - 46 after the route ECO (router); LVS 20 shorts, 18 opens
+     - AREA
    * - ``util-wire`` (trial)
      - 215f63f and an uncommitted change
      - repeaters no larger than BUFx6f in every repair, through the
@@ -464,7 +475,8 @@ Records
 * ``revb_eco.rst``: the revision B ECO on the routed base, proved equivalent; its detailed route, a router session an attempt, and its sign-off on the base of ``route-rb11`` (run ``revb-rb11``)
 * ``route_rb12.rst``: the base layout of the RTL with four speculative reads per port, its clock tree on the extraction and its sign-off run
 * ``route_rb13.rst``: the clock trim and slew split on ``route-rb12``'s routed database, in two ECO rounds, and its sign-off run
-* ``route_rb14.rst``: the base layout of the RTL with the allocator's due groups, in progress
+* ``route_rb14.rst``: the base layout of the RTL with the allocator's due groups, stopped in the route ECO
+* ``route_rb15.rst``: the same base layout from an empty build folder without the clock trim, its sign-off run, and revision B's ECO on it
 * ``route_repair.rst``: the global route of the designed tree and the second repair on a whole new route
 * ``route_rb2.rst``: the detailed route of the designed tree and the sign-off command's layout checks on it
 * ``rebuild3.rst``: the rebuild with the halfway trunk and the timer held north, through the second repair at global route

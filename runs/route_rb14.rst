@@ -4,8 +4,8 @@ Base layout of the RTL with the allocator's due groups
 Run ``route-rb14``: ``make gds`` from an empty build folder on commit
 d720f7b, the RTL that gives the allocator's order the reader's due groups
 (``runs/bench_latency.rst``), with the flow of ``route-rb13`` (clock trim
-rounds and hold stage included). The run is in progress; this record gives
-the stages that have finished.
+rounds and hold stage included). This record gives the stages that
+finished.
 
 .. image:: images/route_rb14_place.png
    :width: 300
@@ -97,6 +97,7 @@ stopped after its clock-tree stage at -104.5 ps (placement -96.1 ps on the
 read issue path from ``u_read_xbar.accept_q`` to group 7's ``select_q``,
 +30.8 ps in ``route-rb13``); d720f7b removed those groups.
 
-Not yet run to its end: the route ECO. Not yet run: the flavour stage, both trim rounds, the hold stage, final, GDS,
-views, the clock report, the project's own checks on the layout and the
-sign-off run, and revision B's ECO on this base.
+The build folder of this run was lost before its route stage ended, and the
+run was not carried on. Run ``route-rb15`` (``runs/route_rb15.rst``) repeats
+it from an empty build folder with the same figures up to the route ECO's
+repair, and leaves the clock trim rounds out.
