@@ -13,15 +13,16 @@ The figures below come from the base revision's layout of run
 ``route-rb13`` (``runs/route_rb13.rst``, RTL of commit 5fce652, the stages
 of run ``route-rb12`` to the detailed route, then the clock trim of commit
 8259afc) unless a row names another run. That layout is not signed off (see
-the README), and neither revision has a layout of the current RTL (commit
-d720f7b), which changes the allocator's group order; the base is being laid
-out again as run ``route-rb14``. The RTL of ``route-rb13`` lets one
-back-to-back pair's segments leave 13 cycles after its last beat, and the
-earlier layouts of both revisions (``route-rb11`` and ``revb-rb11``) carry
-the RTL before 5fce652, whose output FIFOs can overflow, so do not
-integrate any of them. The ports, pin order, constraints and outline stay
-as they are. Take the final figures from the views of the revision that
-you integrate.
+the README). The last base layout, run ``route-rb15`` (RTL of d720f7b),
+fails LVS with shorts and opens left by its route ECO, so it is not fit
+for release either, and revision B has no finished layout of d720f7b or
+later. The current RTL (commit 127f33e) has no layout. The RTL of
+``route-rb13`` and ``route-rb15`` lets a back-to-back pair's segments leave
+13 cycles after its last beat, and the earlier layouts of both revisions
+(``route-rb11`` and ``revb-rb11``) carry the RTL before 5fce652, whose
+output FIFOs can overflow, so do not integrate any of them. The ports, pin
+order, constraints and outline stay as they are. Take the final figures
+from the views of the revision that you integrate.
 
 Hand-off views
 --------------
