@@ -408,13 +408,14 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0857d6d (RTL of d720f7b)
      - ``route-rb14`` again from an empty build folder, without the clock
        trim rounds, to GDS, views and a whole sign-off run
-       (``runs/route_rb15.rst``); SIGNOFF_VERDICT
-     - +7.5 (extraction)
-     - 0 (extraction)
-     - +3.3 (extraction)
+       (``runs/route_rb15.rst``); SIGNOFF FAIL (LVS, routing, slew, port
+       skew; clock_skew 108.5 ps)
+     - +10.2 (sign-off)
+     - 0 (sign-off)
+     - +3.3 (sign-off)
      - 0 (both repairs); 36 in the route ECO's second global route
      - 46 after the route ECO (router); LVS 20 shorts, 18 opens
-     - AREA
+     - 19,467
    * - ``util-wire`` (trial)
      - 215f63f and an uncommitted change
      - repeaters no larger than BUFx6f in every repair, through the

@@ -113,3 +113,54 @@ base's nets on the placement estimate. Its global route read 26 overflowed
 edges. Its detailed route (``make revb-route``) was not started, since it
 loads the whole layout and would have shared the machine's memory with the
 base's sign-off run, so revision B has no finished layout of this base.
+
+Sign-off
+--------
+
+``signoff run signoff/allium_rxd.toml -j 8 --record`` ran on the final
+database in 6,472 s, beside the views, the project's checks and revision
+B's ECO::
+
+    FAIL  lvs          5 of 7 items passed, 784 s
+    FAIL  electrical   7 of 13 items passed, 2850 s
+    FAIL  parasitics   0 of 3 items passed, 2850 s
+    FAIL  slack        42 of 43 items passed, 2854 s
+    FAIL  clocks       15 of 16 items passed, 5266 s
+    PASS  ir           2 of 2 items passed, 5699 s
+    FAIL  routing      2 of 8 items passed, 6472 s
+    OPEN  goals        4 of 5 items passed, 0 s
+    SIGNOFF FAIL allium_rxd (not signed off): 21 passed; failed: routing, lvs, parasitics, slack, clocks, electrical; open: goals
+
+========================== =========================== ===========================
+Figure                     ``route-rb13``              ``route-rb15``
+========================== =========================== ===========================
+Setup, SS (func)           +7.9 ps                     +10.2 ps
+Hold, FF                   -0.8 ps                     +3.3 ps
+``clock_skew`` goal        81.2 ps                     108.5 ps
+Port skew, FF              37.6 ps                     50.7 ps (limit 50)
+Slew misses                0                           4 pins at SS, 3 at TT, FF
+LVS                        clean                       20 shorts, 18 opens
+IR drop, VDD               2.28%                       2.25%
+Cell area                  19,458.0 um2                19,467 um2
+Power, TT                  182.8 mW                    182.3 mW
+========================== =========================== ===========================
+
+``slack`` fails only on its pending row: hold passes at every corner, so
+the row of ``route-rb13``'s hold miss was removed. The 18 open nets have
+partial parasitics, so their timing is not judged in full.
+
+The routing check finds the opens and, at the same pins, 21 M1 shorts and 18
+M1 minimum-area faults between pairs of signal nets near x 85 to 122 um and
+y 96 to 105 um (``_000854_`` and ``_000886_`` at 85.6 104.4 um), away from
+the spot of the router's 46 violations, where it finds one M3 spacing fault
+against VDD. The router reported none of the M1 faults. A read of the
+databases shows that the cells of the first five open nets did not move or
+change from the first detailed route's database (``route_drt.odb``) to the
+final one, and that nine of the ten open nets read keep that route's wires
+(``_000886_`` was routed again by the route ECO). The L, R and SL LEF views
+of every cell have the same pin shapes, so the flavour swaps do not explain
+them. Their cause was not found in this run.
+
+Not run: revision B's detailed route, GDS, views and sign-off on this base,
+``make gds CLOCK_TRIM=1``, ``make xcheck`` and ``make trace`` on the RTL of
+d720f7b (both ran on 127f33e and pass).
