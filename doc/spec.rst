@@ -877,8 +877,9 @@ ranking (see "Reader and output FIFOs") and the allocator's group order (see
 On back-to-back pairs chosen to put the most segments on one port, the
 latency run takes 10 cycles. Seeds 1 to 200 of that run take at most 11
 except seeds 8 and 79 (``LATENCY_SEEDS="$(seq 1 200)" make latency-seeds``),
-which each have one pair at 12, and 3 of the 96,000 random pairs of ``make
-latency-pairs`` take 12 (394 take 11), with none above 12. The pair
+which each have one pair at 12, and 2 of the 96,000 random pairs of ``make
+latency-pairs``, whose first flits have idle cycles between beats in about
+3 pairs of 10, take 12 (386 take 11), with none above 12. The pair
 ``SWSSSRSSSS`` then ``SSWRSWRWRS``, sent after ``WRR--WRWR-`` and
 ``W---------``, takes 10 cycles with 0 to 3 idle cycles before each of the
 first flit's beats 1 to 4, and with 4 or 8 idle cycles before beat 1. In the
@@ -2056,9 +2057,10 @@ and mutant checks on the base revision's RTL.
      - 5 cycles
      - At most 8
    * - ``latency``, segments
-     - 10 cycles, and at most 11 on seeds 1 to 20 (``make latency-seeds``).
-       Over seeds 1 to 200, 12 cycles on one pair in each of 3 seeds, and
-       12 on 4 of 96,000 pairs of ``make latency-pairs``
+     - 10 cycles, and at most 11 on seeds 1 to 20 except seed 8 (``make
+       latency-seeds``). Over seeds 1 to 200, 12 cycles on one pair in
+       each of seeds 8 and 79, and 12 on 2 of 96,000 pairs of ``make
+       latency-pairs``
      - At most 11
    * - Every other run
      - Passes
