@@ -12,6 +12,15 @@ unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs
 source $repository/flow/scan_enable_tree.tcl
 
+# Give each constant pin a tie cell of its own beside it
+# Synthesis maps the constants to one TIEHI and one TIELO cell (flow/synth.tcl, hilomap -singleton), and
+# repair_design leaves a tie cell's net as it is. The TIEHI net holds the set pins of both reset synchronizers
+# and the D pins of their first stages, which stand far apart in two clock domains: in route-rb15 it read 410 to
+# 416 ps of slew at the timer synchronizer's pins at every corner against 320 ps.
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 1 $tie
+}
+
 # Repair slew, capacitance and fanout
 # The buffers that repair adds in the bank-group channels go to the channels' centre lines before each
 # legalization (flow/channel_centre.tcl).

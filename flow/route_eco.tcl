@@ -163,12 +163,14 @@ proc flavourless {master} {
     regsub {_ASAP7_75t_(L|R|SL)$} $master {}
 }
 set fresh 0
+set fresh_names {}
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $masters $name] || [flavourless [dict get $masters $name]] ne [flavourless $master]} {
         incr fresh
+        lappend fresh_names $name
         continue
     }
     if {[dict get $masters $name] ne $master} { incr swapped }
@@ -177,9 +179,31 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: $fresh new or resized cells to legalize, $swapped flavour swaps held in place"
-# repair_design puts buffers along a net's path, which may cross a macro; at global route legalization moved such
-# buffers up to 29 um to the macro edges, so the limit here is wider than that, since a failure drops the repair.
+
+# Find the new and resized cells by their exact names
+# get_cells would read the brackets of a register's name as a pattern.
+set fresh_cells {}
+foreach name $fresh_names {
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL" || $cell eq ""} {
+        error "ECO: new or resized cell $name is not found by its name"
+    }
+    lappend fresh_cells $cell
+}
+
+# Legalize with a free site on either side of each new or resized cell
+# The router then reaches their pins in full spots, and cells that do not fit within the limit with padding are
+# legalized without it. repair_design puts buffers along a net's path, which may cross a macro; at global route
+# legalization moved such buffers up to 29 um to the macro edges, so the limit here is wider than that, since a
+# failure drops the repair.
+set_placement_padding -instances $fresh_cells -left 1 -right 1
 set placed [catch {detailed_placement -max_displacement {50 50}} message]
+if {$placed != 0} {
+    puts "ECO: legalization with padding stopped ($message); legalizing without it"
+    set_placement_padding -instances $fresh_cells -left 0 -right 0
+    set placed [catch {detailed_placement -max_displacement {50 50}} message]
+}
+set_placement_padding -instances $fresh_cells -left 0 -right 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $statuses $name]} {

@@ -50,6 +50,21 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Record each net's pins, since a net whose pins change would keep a wire that ends on another net's pin
+proc flavour_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    dict set connections [$net getName] [flavour_net_pins $net]
+}
 set copies [dict create]
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -64,8 +79,11 @@ foreach net [$block getNets] {
 # callback in a scratch session on route-rb9 until the incremental mode was started; it is never ended, so no net
 # is routed again. On route-rb9's database and extraction (scratch) 42 swaps took setup at SS from -20.3 to
 # +0.5 ps, and hold stayed at +10.8 ps (SS) and +7.5 ps (FF).
+# Switch off every other move by name, since the repair's last gasp also sizes cells up and swaps the inputs of
+# commutative cells whatever -sequence says. A swapped input keeps its wire, which then ends on the other net's pin.
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $eco_flavour_margin -repair_tns 100 -max_utilization 75
+repair_timing -setup -sequence vt_swap -setup_margin $eco_flavour_margin -repair_tns 100 -max_utilization 75 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
 # Swap the drivers of the nets whose pins still break the slew or capacitance limit
 # The route ECO's slew repair also times its new nets on the placement estimate: in route-rb10 one of its wire
@@ -109,6 +127,17 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $masters] != [llength [$block getInsts]]} {
     error "Flavour: the repair removed cells"
+}
+set rewired {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [flavour_net_pins $net]} {
+        lappend rewired $name
+    }
+}
+if {[llength $rewired] > 0 || [dict size $connections] != [llength [$block getNets]]} {
+    error "Flavour: [llength $rewired] nets changed their pins ([lrange $rewired 0 9]), where only flavour swaps may\
+        change a routed cell"
 }
 puts "Flavour: $swaps flavour swaps"
 
