@@ -921,7 +921,10 @@ Each domain has an active-low reset, which passes an ``rxd_reset_sync`` of
 two asynchronous-assert, synchronous-release flip-flops followed by two
 ordinary flip-flops. The ordinary flip-flops align the assertion to the
 clock as well as the release, so that no synchronous logic sees a reset edge
-in the middle of a cycle. The logic uses the result as an active-high
+in the middle of a cycle. The constant at the first two flip-flops' set and
+data pins comes from a tie cell beside each pin, placed by the flow's
+placement repair, since one tie net shared by both synchronizers would run
+across the die. The logic uses the result as an active-high
 synchronous reset, because the ASAP7 scan flip-flops have no reset pin. In
 ``scan_mode`` the reset follows the pin and the synchronizer is bypassed.
 
@@ -1546,10 +1549,16 @@ to +11.0 ps (``runs/route_rb10.rst``). The resizer's swaps take the wires off
 the swapped cells' nets in the global router's incremental mode, which the
 resizer needs in that session, so the stage copies every wire first and gives
 each net its own back; it refuses any change other than a swap and stops if
-a net is left without its wire.
+a net is left without its wire. The repair's last gasp also sizes cells up
+and swaps the inputs of commutative cells, whatever move sequence it is
+given, and a swapped input would keep a wire that ends on the other net's
+pin. The stage therefore switches every other move off by name and stops if
+any net's pins change.
 
-The route ECO's setup repair swaps no pins: in run ``route-rb10`` the 10 nets
-that sign-off read open were all among the nets whose pins it had swapped.
+The route ECO's setup repair swaps no pins, and its new and resized cells
+are legalized with a free site on either side, so that the router can reach
+their pins where the cells are dense; cells that do not fit within 50 um
+that way are legalized without the padding.
 ``repair_design`` leaves some pins over the slew limit on the extraction
 (``wire19596/A`` at 366.8 ps against 320 ps in ``route-rb10``), so the buffer
 or inverter that drives each such pin then tries the larger sizes of its
