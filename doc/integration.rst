@@ -10,19 +10,16 @@ are given in the interface document, and the pin order by edge in its
 section "Pin order".
 
 The figures below come from the base revision's layout of run
-``route-rb13`` (``runs/route_rb13.rst``, RTL of commit 5fce652, the stages
-of run ``route-rb12`` to the detailed route, then the clock trim of commit
-8259afc) unless a row names another run. That layout is not signed off (see
-the README). The last base layout, run ``route-rb15`` (RTL of d720f7b),
-fails LVS with shorts and opens left by its route ECO, so it is not fit
-for release either, and revision B has no finished layout of d720f7b or
-later. The current RTL (commit 127f33e) has no layout. The RTL of
-``route-rb13`` and ``route-rb15`` lets a back-to-back pair's segments leave
-13 cycles after its last beat, and the earlier layouts of both revisions
-(``route-rb11`` and ``revb-rb11``) carry the RTL before 5fce652, whose
-output FIFOs can overflow, so do not integrate any of them. The ports, pin
-order, constraints and outline stay as they are. Take the final figures
-from the views of the revision that you integrate.
+``route-rb13`` (``runs/route_rb13.rst``) unless a row names another run. The
+last base layout, run ``route-rb16`` (``runs/route_rb16.rst``), is built
+from the current RTL (commit 127f33e) and is not signed off (see the
+README), and revision B has no finished layout of that RTL. The RTL of
+``route-rb13`` lets a back-to-back pair's segments leave 13 cycles after its
+last beat, and the layouts of both revisions before it (``route-rb11`` and
+``revb-rb11``) carry the RTL before 5fce652, whose output FIFOs can
+overflow, so do not integrate any of them. The ports, pin order,
+constraints and outline stay as they are. Take the final figures from the
+views of the revision that you integrate.
 
 Hand-off views
 --------------

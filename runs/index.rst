@@ -416,6 +416,31 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - 0 (both repairs); 36 in the route ECO's second global route
      - 46 after the route ECO (router); LVS 20 shorts, 18 opens
      - 19,467
+   * - ``route-rb16``
+     - a052b2d (RTL of 127f33e)
+     - from an empty build folder with a tie cell at each constant pin, no
+       input swaps in the flavour stage and the route ECO's cells padded,
+       without the clock trim rounds, to GDS, views and a whole sign-off
+       run (``runs/route_rb16.rst``); sign-off run stopped before routing,
+       clocks and goals ended; LVS finds nothing
+     - +11.3 (sign-off)
+     - 0 (sign-off)
+     - +6.5 (sign-off)
+     - 0 (both repairs)
+     - 0 after the first route and after the route ECO (router); LVS clean
+     - 19,466.9 (final database)
+   * - ``cts-pads`` (tree stage trials)
+     - a052b2d and uncommitted trial scripts
+     - pads on the tree's shared levels and SLVT leaves on the placement of
+       ``route-rb16`` (``runs/cts_pads.rst``, ``runs/cts_pads.diff``); skew
+       78.6 to 41.9 ps and insertion 332.0 to 314.6 ps at SS on the
+       estimate
+     - -21.4
+     - -0.340
+     - +1.8
+     - -
+     - -
+     - -
    * - ``util-wire`` (trial)
      - 215f63f and an uncommitted change
      - repeaters no larger than BUFx6f in every repair, through the
@@ -478,6 +503,8 @@ Records
 * ``route_rb13.rst``: the clock trim and slew split on ``route-rb12``'s routed database, in two ECO rounds, and its sign-off run
 * ``route_rb14.rst``: the base layout of the RTL with the allocator's due groups, stopped in the route ECO
 * ``route_rb15.rst``: the same base layout from an empty build folder without the clock trim, its sign-off run, and revision B's ECO on it
+* ``route_rb16.rst``: the base layout of the current RTL with a tie cell at each constant pin, no input swaps in the flavour stage and padded route ECO cells; LVS clean
+* ``cts_pads.rst``: tree-stage trials with pads on the shared levels, against the trim ladder's overshoot
 * ``route_repair.rst``: the global route of the designed tree and the second repair on a whole new route
 * ``route_rb2.rst``: the detailed route of the designed tree and the sign-off command's layout checks on it
 * ``rebuild3.rst``: the rebuild with the halfway trunk and the timer held north, through the second repair at global route
