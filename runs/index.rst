@@ -421,8 +421,8 @@ macros (24,897.6 um2). A dash means the stage did not produce the figure.
      - from an empty build folder with a tie cell at each constant pin, no
        input swaps in the flavour stage and the route ECO's cells padded,
        without the clock trim rounds, to GDS, views and a whole sign-off
-       run (``runs/route_rb16.rst``); sign-off run stopped before routing,
-       clocks and goals ended; LVS finds nothing
+       run (``runs/route_rb16.rst``); SIGNOFF FAIL only on stale pending
+       rows, clocks open (TT clock slew), clock_skew 84.4 ps
      - +11.3 (sign-off)
      - 0 (sign-off)
      - +6.5 (sign-off)
